@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reading and arithmetic: ordinary operation, limits, errors and mode
+changes, and budgets. A second review of the plan added the cases C1 to C5.
+Each row gives the failing case, its severity (S serious, M minor), the fix
+in the design, and the test or run that covers it. A test named here is a
+run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 5 31 22
+
+   * - ID
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R1
+     - The ingress FIFO is split across two resets. After a memory test
+       with 16 beats waiting, a core reset alone clears only the read
+       pointer, so the core reads five beats twice and out of order and the
+       write side overwrites an unread slot.
+     - S
+     - Either reset empties both sides of the FIFO, each reset reaches the
+       other domain through its own synchronizer, and ``ev_ready`` stays low
+       until both domains are out of reset and the start-up clear is done.
+     - ``resets``, ``mbist``
+   * - R2
+     - SRAM contents are never cleared after power-up or a memory test, so
+       the first event reads unknown keys and phantom sites appear at the
+       close.
+     - S
+     - After every core reset the hash and voxel banks are cleared in 256
+       cycles before the first beat is read.
+     - Four-state simulation; ``mbist``
+   * - R3
+     - At a pass boundary the first gather of the next pass reads a bank
+       address that the last result of the pass before has not yet
+       written.
+     - S
+     - The first gather of a pass and the voxel copy of the next close wait
+       for the last result write of the pass before.
+     - ``review`` (two adjacent sites, 2 and 4 passes); one-access
+       assertion in the feature store
+   * - R4
+     - A weight load queued behind events is written between passes, so a
+       pass runs on mixed weights.
+     - S
+     - Weight beats, ``PASSES``, ``REQUANT`` and frame ends wait at the
+       FIFO head from a close until the frame's last result is in the
+       output FIFO.
+     - ``review`` (weight and scale writes timed into pass 1)
+   * - R5
+     - A partition that registers ``scan_en`` shifts or captures one pulse
+       late in launch-off-capture.
+     - S
+     - ``scan_en`` reaches the partition's loads through a buffer tree with
+       no register.
+     - Floorplan and scan check; shift simulation (not yet built)
+   * - R6
+     - Partition chains cross the partition boundary with no lockup latch.
+     - S
+     - A lockup latch at the entry and exit of every partition chain,
+       inside the partition.
+     - Scan check on the stitched partition
+   * - R7
+     - ``trst_n`` with ``tck`` parked does not reset the TAP, and a
+       synchronizer swallows the first ``tms`` edges after release.
+     - S
+     - The TAP's state, instruction and memory test request are cleared
+       asynchronously by ``trst_n``.
+     - ``mbist`` (``trst_n`` with ``tck`` stopped, then Shift-IR)
+   * - R8
+     - The lane sizing rule can pick a lane count that breaks the pair
+       target (48 lanes give 22 x 48 = 1,056 cycles).
+     - S
+     - ``MAC_LANES`` is 32 or 64, checked at elaboration.
+     - Elaboration assertion; ``workload`` prints ``pair_cycles`` and
+       ``mac_lanes``
+   * - R9
+     - A Gray pointer bounded by the destination period can be seen two
+       values ahead, so a full writer overwrites an unread slot.
+     - S
+     - Every crossing with the core is bounded by 741 ps.
+     - Constraints of every mode; ``signoff`` crossings and constrained
+       checks
+   * - R10
+     - A beat is accepted at the edge where a reset asserts and then
+       dropped by the logic in reset.
+     - M
+     - The handshake is lowered from its own clock's flip-flop first, and
+       the logic behind the port enters reset one cycle later, so no port
+       takes a transfer while that logic is in reset (C3 replaced the
+       asynchronous forcing of the first plan).
+     - ``resets``
+   * - R11
+     - The 1,025th site stalls at the FIFO head in front of the frame end
+       that would free it.
+     - M
+     - Events on new sites are dropped and counted once 1,024 sites are
+       allocated.
+     - ``review`` (1,100 distinct sites)
+   * - R12
+     - A voxel channel that reaches 128 reads as -128 in the lanes.
+     - M
+     - Channels saturate at 127.
+     - ``review`` (hot pixel)
+   * - R13
+     - The pair figure counted start-up and missed 1,024.
+     - M
+     - The figure is the steady spacing of pair starts in a sustained pass.
+     - ``workload``
+   * - R14
+     - The TAP lacks the mandatory boundary-scan instructions.
+     - M
+     - ``EXTEST`` and ``SAMPLE`` select the bypass register; the boundary
+       register belongs to the chip.
+     - ``mbist`` (every opcode's register length on ``tdo``)
+   * - R15
+     - Output beats carried no site, and an empty frame no ``tlast``.
+     - M
+     - ``m_axis_tuser`` carries x, y and slice, ``tlast`` ends every frame,
+       an empty frame gives one beat flagged empty.
+     - ``workload``, ``review``
+   * - R16
+     - Starting a memory test could withdraw a presented output beat.
+     - M
+     - A presented beat stays until it is accepted.
+     - ``review`` (memory test under back-pressure); protocol assertion
+   * - R17
+     - Hold buffers at macro inputs were missing from the area budget.
+     - M
+     - The partition outline is sized at 62% from the cell count with
+       them.
+     - Fast-corner hold report after the clock tree (not yet run)
+   * - R18
+     - A memory test draws three times the workload's SRAM power.
+     - M
+     - The drop is also analyzed on a memory test activity and reported
+       beside the limit.
+     - Sign-off drop analysis (not yet run)
+   * - R19
+     - Asynchronous clocks in shift would leave the lockup-latch paths
+       untimed.
+     - M
+     - ``clk`` and ``link_clk`` are timed together in shift.
+     - Shift-mode constraints and timing report
+   * - R20
+     - Not a fault: the output budget was worked from the clock port.
+     - 
+     - Port budgets count from the mean arrival, so port registers must sit
+       within 30 ps of it.
+     - Post-tree port timing (not yet run)
+   * - R21
+     - A weight load stalls ingest for the rest of a convolution, up to
+       about 116,000 link cycles.
+     - M
+     - Accepted, and stated in the interface specification.
+     - ``review`` prints the stall
+   * - C1
+     - An asynchronously asserted reset reaches synchronous reset logic, so
+       a link reset near a core clock edge clears some FIFO read-pointer
+       bits and not others, and an old beat is read twice.
+     - S
+     - Every reset synchronizer's output passes two plain flip-flops of the
+       receiving domain before it drives a synchronous reset.
+     - ``resets`` (reset phase swept against the clocks)
+   * - C2
+     - In shift the macros are clocked with scan data on their inputs, so
+       contents are overwritten and the hash compare cannot be tested.
+     - S
+     - The wrapper holds the macro enable low while ``scan_en`` is 1.
+       RAM-sequential patterns are the test method; no ATPG tool is
+       available here, so they are not generated.
+     - Open: no pattern generation
+   * - C3
+     - A core reset alone lowered ``ev_ready`` asynchronously to the live
+       link-clock sender.
+     - S
+     - ``ev_ready`` and ``m_axis_tvalid`` are flip-flop outputs of their own
+       clocks, lowered before the logic behind them enters reset.
+     - ``review`` (``ev_ready`` changes only after a ``link_clk`` edge)
+   * - C4
+     - Saturating accumulators give results that depend on the pair and
+       channel order.
+     - S
+     - Sums are exact in 25 bits and clamped once at the end of the site.
+     - ``review`` (weights of 127 and -128, features of 127); partition
+       testbench
+   * - C5
+     - The core reset after a memory test restarts it, because the request
+       in the ``tck`` domain is still 1.
+     - S
+     - The controller starts only on a 0 to 1 change of the request after
+       it has seen 0 since its last reset.
+     - ``mbist``
