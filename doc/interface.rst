@@ -153,8 +153,9 @@ the MAC lanes read it as a signed INT8.
 The first event on a site allocates it the next free site index, from 0 up.
 Site indices give the order of the frame's results. Once 1,024 sites are
 allocated, an event on a new site is dropped. An event with x above 319 or
-y above 239 is dropped too. Dropped events are counted for the frame (see
-`Output beats`_).
+y above 239 is dropped too, in one cycle. A new site that arrives once 1,024
+sites are allocated still probes its buckets before it is dropped. Dropped
+events are counted for the frame (see `Output beats`_).
 
 Ingest takes three core cycles for every event, so it keeps up with one beat
 every link cycle (3.375 core cycles). Each event completes its hash read,
@@ -192,10 +193,11 @@ Register writes
      - Partition ``addr[5:4]``, output channel ``addr[3:0]``: ``[7:0]``
        scale (unsigned), ``[12:8]`` shift
 
-Writes to other addresses are ignored. No register can be read back.
+Writes to other addresses are read and discarded at once, even during a
+convolution. No register can be read back.
 
 ``BIN_SHIFT`` and ``FRAME_START`` take effect for the next event behind the
-write. ``PASSES``, ``REQUANT`` and weight writes are read by the
+write, and never for an event ahead of it. ``PASSES``, ``REQUANT`` and weight writes are read by the
 convolution, so they are held (see `Ordering and stalls`_).
 
 Weight writes
@@ -225,7 +227,8 @@ Output beats
 Each site gives four beats, slice 0 to 3 in order, and slice ``p`` carries
 output channels ``16p`` to ``16p + 15`` with channel ``16p + j`` in
 ``tdata[8j+7:8j]``. Sites follow their site index. A frame with no site
-gives one beat with ``tdata`` 0 and the empty flag set.
+gives one beat with ``tdata`` 0, x, y and slice 0, the empty flag set and
+``tlast`` set.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +265,10 @@ At a frame-end beat the block stops reading the ingress FIFO, so
 3. clears the hash table and the voxel store (256 cycles), and
 4. resumes ingest with ``FRAME_START`` set from the frame-end beat, while
    the convolution runs.
+
+``PASSES``, the number of sites and the frame's drop count are sampled when
+the close starts. A close takes about 1,290 + 25 N core cycles for N sites,
+plus 3 cycles for each extra hash probe.
 
 The convolution applies the resident 3x3 layer ``PASSES + 1`` times, with
 ``PASSES`` sampled at the close. For each input channel ``c`` of site ``s``
@@ -404,7 +411,9 @@ captures ``0101``. IDCODE is selected in Test-Logic-Reset.
 A memory test runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1
 w0; r0) over eight data backgrounds on all 64 macros at once. Background 0
 is all zeros, and background ``g`` (1 to 7) sets bit ``j`` of a word to
-``(j >> (g - 1)) & 1``. A run takes 20,500 core cycles or less.
+``(j >> (g - 1)) & 1``. A run takes 20,492 core cycles in the controller,
+and about 20,610 from the Update-DR that requests it to the done flag at the
+TAP.
 
 To run a test, write 0 and then 1 to ``MBIST_CTRL`` through Update-DR, then
 read ``MBIST_STATUS`` until done is 1. The core starts a run on a 0 to 1
@@ -412,7 +421,9 @@ change of the request, and only after it has seen the request at 0 since
 its last reset, so a request left at 1 never restarts a run after a core
 reset. Writing 0 during a run aborts it. A run destroys the contents of
 every macro, stops ingest, starts no output beat, and must be followed by a
-core reset before functional use.
+core reset before functional use. From the start of a run until that
+reset no beat is read, no close or pair starts and ``core_ready`` is low, so
+``ev_ready`` falls.
 
 .. list-table::
    :header-rows: 1
