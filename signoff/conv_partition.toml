@@ -26,3 +26,26 @@ sdc = ["constraints/conv_partition/mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The partition's register sits next to each functional pin, so 60% of the
+# period is left to the top's leg of every port path
+[[timing.port]]
+name = ["gather_*", "row_*", "cfg_*", "bist_*", "feat_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# The reset fans out over a buffer tree inside the partition
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
