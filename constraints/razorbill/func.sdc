@@ -1,0 +1,28 @@
+# Functional mode
+
+set core_period 741
+set link_period 2500
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Functional operation, with the test inputs held inactive
+set_case_analysis 0 [get_ports test_mode]
+# No shift outside the scan modes
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] ingress.sdc]
+source [file join [file dirname [info script]] tap.sdc]
+
+# With scan_en held at 0 no scan flip-flop selects its scan input, so the
+# scan data pins have no at-speed paths. The chains cross between link_clk
+# and clk at their lockup latches and from their scan_in ports, so these
+# paths keep the crossings' bound of one core period and lose only their
+# hold check. The chains are stitched in the layout, so the netlist of
+# synthesis has no scan data pin yet.
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins]} {
+  # Bound the scan data like a crossing
+  set_max_delay -ignore_clock_latency $core_period -to $scan_data_pins
+  # No hold check on unselected scan data
+  set_false_path -hold -to $scan_data_pins
+}

@@ -1,0 +1,89 @@
+# Razorbill top level
+
+LEVELS += razorbill
+
+# The partitions are hardened blocks: synthesis and layout read their
+# abstract, and their RTL stays out of the top's netlist
+razorbill_RTL := \
+  rtl/razorbill_pkg.sv \
+  rtl/clock_gate.sv \
+  rtl/sync_bit.sv \
+  rtl/reset_sync.sv \
+  rtl/sram_256x128.sv \
+  rtl/sram_256x32.sv \
+  rtl/event_ingress.sv \
+  rtl/config_regs.sv \
+  rtl/coordinate_hash.sv \
+  rtl/voxel_accumulator.sv \
+  rtl/rulebook_builder.sv \
+  rtl/feature_gather.sv \
+  rtl/conv_sequencer.sv \
+  rtl/output_stream.sv \
+  rtl/jtag_tap.sv \
+  rtl/mbist_controller.sv \
+  rtl/razorbill.sv
+razorbill_DEFINES :=
+razorbill_MACROS := fakeram_256x128 fakeram7_256x32
+razorbill_MODES := func shift capture mbist
+razorbill_FLOW_MODE := func
+razorbill_CHAINS := 8
+razorbill_ROUTING := M2-M7
+
+# Off the chains: the TAP, which runs the test, the asynchronous flops of
+# the reset synchronizers, and the first stage of every synchronizer
+razorbill_SCAN_SKIP := u_tap.* u_*_reset.sync_q* *_sync.stage_q*[[]0*
+
+# Abstract of the partition, from its own flow
+razorbill_PARTITION ?= $(BUILD)/conv_partition/abstract
+razorbill_PARTITION_VIEWS := $(razorbill_PARTITION)/conv_partition.lef $(razorbill_PARTITION)/conv_partition_ss.lib
+$(BUILD)/razorbill/%: LEF_CELLS := $(LEF_CELLS) $(razorbill_PARTITION)/conv_partition.lef
+$(BUILD)/razorbill/%: LIBERTY_SS := $(LIBERTY_SS) $(razorbill_PARTITION)/conv_partition_ss.lib
+$(BUILD)/razorbill/1_synth.stamp $(BUILD)/razorbill/2_floorplan.stamp: $(razorbill_PARTITION_VIEWS)
+ifeq ($(razorbill_PARTITION),$(BUILD)/conv_partition/abstract)
+$(razorbill_PARTITION_VIEWS): $(BUILD)/conv_partition/abstract/done ;
+endif
+
+# The top's chains each hold registers of both clocks, which the shared
+# stitch does not balance, so the top stitches with its own script
+$(BUILD)/razorbill/5_stitch.stamp: $(BUILD)/%/5_stitch.stamp: FORCE $(BUILD)/%/4_gplace.odb flow/razorbill/stitch.tcl $(session)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_CHAINS) $($*_SCAN_SKIP)" $(filter-out FORCE,$^)
+
+$(BUILD)/razorbill/5_stitch.odb: $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp
+	@echo "[$*] stitch: started"
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
+	@start=$$(date +%s); \
+	  $(level_env) $(call run_layout,flow/$*/stitch.tcl,$(BUILD)/$*/logs/stitch.log); \
+	  echo "[$*] stitch: done in $$(( $$(date +%s) - start )) s"
+
+# Floorplan and scan targets of each level's placed design
+razorbill_CHECK := --level top --settings flow/razorbill/settings.tcl \
+  --lef $(razorbill_PARTITION)/conv_partition.lef
+conv_partition_CHECK ?= --level partition --utilization 62 --tolerance 4 --aspect 1.5
+
+%-floorplan-check: $(BUILD)/%/6_place.odb scripts/check_floorplan.py
+	@echo "[$*] floorplan check: $(BUILD)/$*/6_place.def"
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD)/$*/6_place.def $($*_CHECK) --chains $($*_CHAINS) \
+	  --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(if $($*_CHECK),,$(error no $*_CHECK for the floorplan check of $*))
+
+# The check must fail on every bad floorplan in tests/cases/floorplan, with
+# the line that its .expect file names
+.PHONY: floorplan-cases
+floorplan-cases: scripts/check_floorplan.py
+	@for case in tests/cases/floorplan/*.def; do \
+	  expected="$$(cat $${case%.def}.expect)"; \
+	  echo "floorplan case: $$case, expecting '$$expected'"; \
+	  if $(PYTHON) scripts/check_floorplan.py $$case --level top --settings flow/razorbill/settings.tcl \
+	    --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    > $(BUILD)/floorplan_case.log 2>&1; then \
+	    cat $(BUILD)/floorplan_case.log; echo "floorplan case: $$case passed the check"; exit 1; \
+	  fi; \
+	  grep -qF "$$expected" $(BUILD)/floorplan_case.log || { cat $(BUILD)/floorplan_case.log; echo "floorplan case: $$case failed without '$$expected'"; exit 1; }; \
+	  echo "floorplan case: $$case failed as expected"; \
+	done
+
+# Bump positions of the placed top as sign-off's [power] sources
+razorbill_BUMP_PITCH := $(shell sed -n 's/^set bump_pitch_um //p' flow/razorbill/settings.tcl)
+.PHONY: razorbill-bumps
+razorbill-bumps: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
+	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml

@@ -1,0 +1,49 @@
+# Top floorplan settings
+
+# Space between the two partitions of a row, at most 10 um
+set channel_um 8.64
+set channel_max_um 10.0
+
+# Margin between the partitions and the north, west and east edges
+set edge_um 10.8
+
+# Test strip along the south edge, taller than the keep-out so that the
+# south-west partition sits off the corner
+set strip_um 51.3
+
+# Spine between the rows, for the top's logic and its 16 memories
+set spine_um 110.16
+
+# Keep-out at the south-west corner for the process monitor and thermal
+# sensor: no cells, and no wires or pins on M1 to M4
+set keepout_um 45.0
+set keepout_layers {M1 M2 M3 M4}
+
+# Room west of the hash banks for the ingress FIFO, next to the event pins
+set ingress_um 27.0
+
+# Core inside the die
+set core_margin_um 1.08
+
+# Channel in front of the pin edge of each memory column, wide enough for
+# rows that get their own taps
+set memory_channel_um 18.9
+
+# Space between memory groups
+set memory_group_gap_um 5.4
+
+# Column at the spine center, between the voxel and rulebook banks, kept
+# free of memories for the clock trunk and the gather
+set clock_column_um 16.2
+
+# Highest signal layer, which alone crosses the partitions
+set top_signal_layer M7
+
+# Edge of each group of ports, as edge and comma-separated patterns
+set pin_sides {west link_clk,link_rst_n,ev_* east m_axis_* south clk,rst_n,tck,trst_n,tms,tdi,tdo,test_mode,scan_en,scan_in*,scan_out*}
+
+# Pitch of the bump array
+set bump_pitch_um 50.0
+
+# Highest utilization of the core by cells, taps, memories and partitions
+set utilization_max_pct 75.0
