@@ -45,16 +45,24 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Spread them evenly over the cluster, on M3 and M5 in turn
+# Spread them evenly over the cluster on M5 tracks
+# Every pin sits on M5 alone, because the M3 and M5 track grids cannot both
+# line up with the top's tracks in the copies mirrored about the y axis.
 set die [[ord::get_db_block] getDieArea]
+set track_offset 0.012
+set track_pitch 0.048
 set cluster_left [expr {[$die xMin] / double($dbu) + 0.4 * [$die dx] / double($dbu)}]
 set cluster_right [expr {[$die xMax] / double($dbu) - 2.0}]
-set pitch [expr {($cluster_right - $cluster_left) / [llength $ports]}]
+set tracks [expr {int(floor(($cluster_right - $cluster_left) / $track_pitch))}]
+set step [expr {$tracks / [llength $ports]}]
+if {$step < 2} {
+  error "pins: [llength $ports] ports do not fit the cluster with a free track between them"
+}
+set first_track [expr {int(ceil(($cluster_left - $track_offset) / $track_pitch))}]
 set index 0
 foreach name $ports {
-  set layer [expr {$index % 2 ? "M5" : "M3"}]
-  set x [expr {$cluster_left + ($index + 0.5) * $pitch}]
-  place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
+  set x [expr {$track_offset + ($first_track + $index * $step) * $track_pitch}]
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
   incr index
 }
-puts [format "pins: %d ports from x %.1f to %.1f um, %.3f um apart" [llength $ports] $cluster_left $cluster_right $pitch]
+puts [format "pins: %d ports on M5 from x %.3f um, every %d tracks (%.3f um)" [llength $ports] [expr {$track_offset + $first_track * $track_pitch}] $step [expr {$step * $track_pitch}]]
