@@ -28,6 +28,8 @@ module output_stream
 
   localparam int DEPTH = 4;
   localparam int INDEX_W = $clog2(DEPTH);
+  localparam int CHANNEL_BITS = 7;
+  localparam int STORED_W = ROW_W / 8 * CHANNEL_BITS;
 
   logic [INDEX_W:0]              reserve_ptr_q;
   logic [INDEX_W:0]              fill_ptr_q;
@@ -75,9 +77,11 @@ module output_stream
   end
 
   // Result data, one gated bank per entry
+  // Requantized channels lie in 0 to 127, so bit 7 of every byte is 0 and
+  // is not stored.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             entry_clk;
-    logic [ROW_W-1:0] data_q;
+    logic                entry_clk;
+    logic [STORED_W-1:0] data_q;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -86,11 +90,13 @@ module output_stream
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= result_data;
-    end
+    for (genvar b = 0; b < ROW_W / 8; b++) begin : g_byte
+      always_ff @(posedge entry_clk) begin
+        data_q[CHANNEL_BITS*b +: CHANNEL_BITS] <= result_data[8*b +: CHANNEL_BITS];
+      end
 
-    assign entry_data[i] = data_q;
+      assign entry_data[i][8*b +: 8] = {1'b0, data_q[CHANNEL_BITS*b +: CHANNEL_BITS]};
+    end
   end
 
   // Next beat from the head entry
