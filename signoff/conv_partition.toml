@@ -3,7 +3,7 @@ include = "signoff/conv_partition.limits.toml"
 design = "designs/conv_partition.json"
 
 [files]
-synth = "build/conv_partition/synth.v"
+synth = "build/conv_partition/1_synth.v"
 def = "build/conv_partition/final.def"
 gds = "build/conv_partition/final.gds"
 
@@ -49,3 +49,19 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the entry and exit of every chain"
+
+[[allow]]
+what = "constant_output"
+names = ["feat_data[7]", "feat_data[15]", "feat_data[23]", "feat_data[31]", "feat_data[39]", "feat_data[47]", "feat_data[55]", "feat_data[63]", "feat_data[71]", "feat_data[79]", "feat_data[87]", "feat_data[95]", "feat_data[103]", "feat_data[111]", "feat_data[119]", "feat_data[127]"]
+reason = "requantized channels lie in 0 to 127, so bit 7 of every byte is 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the twelve chains are stitched by placement"

@@ -1,0 +1,108 @@
+# Razorbill-SCE top level
+include = "signoff/razorbill.limits.toml"
+design = "designs/razorbill.json"
+
+[files]
+synth = "build/razorbill/1_synth.v"
+def = "build/razorbill/final.def"
+gds = "build/razorbill/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/razorbill/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/razorbill/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/razorbill/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/razorbill/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "conv_partition"
+lef = "build/conv_partition/abstract/conv_partition.lef"
+gds = "build/conv_partition/final.gds"
+lib = { slow = "build/conv_partition/abstract/conv_partition_ss.lib", typical = "build/conv_partition/abstract/conv_partition_tt.lib", fast = "build/conv_partition/abstract/conv_partition_ff.lib" }
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray_q"]
+reason = "Gray write pointer of the ingress FIFO into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_gray_q"]
+reason = "Gray read pointer of the ingress FIFO into the link domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.entry_q"]
+reason = "FIFO words, held until their write pointer has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_ready_q"]
+reason = "core ready into the link domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request_q"]
+reason = "memory test request from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q"]
+reason = "memory test done into the TAP"
+
+[[crossing]]
+scheme = "static"
+from = ["u_hash.g_bank*.u_bank.fail_q", "u_voxel.g_bank*.u_bank.fail_q", "u_rulebook.g_bank*.u_ram.fail_q", "u_partition*.bist_fail*"]
+reason = "fail flags, held from done on and read only after done has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n"]
+modes = ["func", "mbist"]
+reason = "each released through reset synchronizers in clk and link_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan loads the plain stages behind the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset; the TAP is off the chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain passes from link_clk to clk"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[7]", "m_axis_tdata[15]", "m_axis_tdata[23]", "m_axis_tdata[31]", "m_axis_tdata[39]", "m_axis_tdata[47]", "m_axis_tdata[55]", "m_axis_tdata[63]", "m_axis_tdata[71]", "m_axis_tdata[79]", "m_axis_tdata[87]", "m_axis_tdata[95]", "m_axis_tdata[103]", "m_axis_tdata[111]", "m_axis_tdata[119]", "m_axis_tdata[127]"]
+reason = "output channels lie in 0 to 127, so bit 7 of every byte is 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's eight chains are stitched by placement"
