@@ -499,9 +499,21 @@ alike.
 
 Rows of MAC pairs are at least ``1024 / MAC_LANES`` cycles apart. A
 partition starts a pair in the cycle after it captures the row, and needs no
-handshake. Row, copy, gather and result traffic never address one macro in
-one cycle, because the top keeps a pass's reads and writes on different
-banks.
+handshake. A row that comes sooner restarts the pair, and the rest of the
+earlier pair is lost. Only ``row_first`` clears the accumulators, and every
+pair with ``row_last`` ends its site with exactly one ``feat_valid`` pulse,
+``1024 / MAC_LANES + 6`` cycles after the edge that captured the row at the
+pin (22 at 64 lanes). A core reset in the middle of a site drops the site
+with no pulse and no write, and keeps the macro contents.
+
+A copy has its own data register, so it can come in any cycle, even during a
+pair. If ``row_copy`` and ``row_valid`` are both 1, the row is taken and no
+copy is made. A gather, a result write and a copy that address different
+macros in one cycle are all carried out. Row, copy, gather and result
+traffic never address one macro in one cycle, because the top keeps a
+pass's reads and writes on different banks. A ``REQUANT`` write applies to
+every site whose requantize starts after the write. Bit 7 of every
+``feat_data`` byte is 0.
 
 Memory test command
 ~~~~~~~~~~~~~~~~~~~
