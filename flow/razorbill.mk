@@ -36,8 +36,8 @@ razorbill_SCAN_SKIP := u_tap.* u_*_reset.sync_q* *_sync.stage_q*[[]0*
 # Abstract of the partition, from its own flow
 razorbill_PARTITION ?= $(BUILD)/conv_partition/abstract
 razorbill_PARTITION_VIEWS := $(razorbill_PARTITION)/conv_partition.lef $(razorbill_PARTITION)/conv_partition_ss.lib
-$(BUILD)/razorbill/%: LEF_CELLS := $(LEF_CELLS) $(razorbill_PARTITION)/conv_partition.lef
-$(BUILD)/razorbill/%: LIBERTY_SS := $(LIBERTY_SS) $(razorbill_PARTITION)/conv_partition_ss.lib
+$(BUILD)/razorbill/%: private LEF_CELLS := $(LEF_CELLS) $(razorbill_PARTITION)/conv_partition.lef
+$(BUILD)/razorbill/%: private LIBERTY_SS := $(LIBERTY_SS) $(razorbill_PARTITION)/conv_partition_ss.lib
 $(BUILD)/razorbill/1_synth.stamp $(BUILD)/razorbill/2_floorplan.stamp: $(razorbill_PARTITION_VIEWS)
 ifeq ($(razorbill_PARTITION),$(BUILD)/conv_partition/abstract)
 $(razorbill_PARTITION_VIEWS): $(BUILD)/conv_partition/abstract/done ;

@@ -2,10 +2,13 @@
 include = "signoff/conv_partition.limits.toml"
 design = "designs/conv_partition.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/conv_partition/1_synth.v"
-def = "build/conv_partition/final.def"
-gds = "build/conv_partition/final.gds"
+synth = "$build/conv_partition/1_synth.v"
+def = "$build/conv_partition/final.def"
+gds = "$build/conv_partition/final.gds"
 
 [[mode]]
 name = "func"

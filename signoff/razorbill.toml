@@ -2,10 +2,13 @@
 include = "signoff/razorbill.limits.toml"
 design = "designs/razorbill.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/razorbill/1_synth.v"
-def = "build/razorbill/final.def"
-gds = "build/razorbill/final.gds"
+synth = "$build/razorbill/1_synth.v"
+def = "$build/razorbill/final.def"
+gds = "$build/razorbill/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +37,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # The partition, hardened once and placed four times
 [[macro]]
 name = "conv_partition"
-lef = "build/conv_partition/abstract/conv_partition.lef"
-gds = "build/conv_partition/final.gds"
-lib = { slow = "build/conv_partition/abstract/conv_partition_ss.lib", typical = "build/conv_partition/abstract/conv_partition_tt.lib", fast = "build/conv_partition/abstract/conv_partition_ff.lib" }
+lef = "$build/conv_partition/abstract/conv_partition.lef"
+gds = "$build/conv_partition/final.gds"
+lib = { slow = "$build/conv_partition/abstract/conv_partition_ss.lib", typical = "$build/conv_partition/abstract/conv_partition_tt.lib", fast = "$build/conv_partition/abstract/conv_partition_ff.lib" }
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,0 +1,51 @@
+# Continuous integration
+
+SIGNOFF_LEVELS := conv_partition razorbill
+SIGNOFF_OUT := $(BUILD)/ci
+
+# Levels whose bench passes, so their mutants run too
+MUTANT_LEVELS := conv_partition
+
+.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-checks
+
+ci: ci-bench ci-mutants ci-flow ci-early ci-checks
+	@echo "ci: every step passed"
+
+# Lock, design and bench of each level
+ci-bench:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "ci: sign-off lock, design and bench of $$level"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench; \
+	done
+
+ci-mutants:
+	@for level in $(MUTANT_LEVELS); do \
+	  echo "ci: sign-off mutants of $$level"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --only mutants --out $(SIGNOFF_OUT)/$$level.mutants; \
+	done
+
+# The flow at full size, as far as it goes
+ci-flow:
+	@echo "ci: flow of $(LEVELS) through placement"
+	@$(MAKE) --no-print-directory $(addsuffix -place,$(LEVELS)) $(addsuffix -timing,$(LEVELS)) $(addsuffix -vtmix,$(LEVELS))
+
+# Constraints and taps of each placed design
+ci-early: ci-flow
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "ci: early sign-off of $$level on $(BUILD)/$$level/6_place.def"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --early $(BUILD)/$$level/6_place.def --out $(SIGNOFF_OUT)/$$level.early; \
+	done
+
+# Floorplan and scan targets, the checks' own bad inputs, and the four-state run
+ci-checks: ci-flow
+	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate
+
+.PHONY: vtmix-cases fourstate
+vtmix-cases:
+	@echo "vt mix case: tests/cases/vt_mix_slvt_heavy.v must fail"
+	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v; then echo "vt mix case: passed the check"; exit 1; fi
+	@echo "vt mix case: failed as expected"
+
+fourstate:
+	@echo "four-state reset check"
+	@sh tools/fourstate.sh
