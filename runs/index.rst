@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst at the slow
+corner (SS, 0.63 V, 100 C) over the four modes, with ideal clocks at
+placement. Area is the standard-cell area that the placer reports, without
+macros and partitions. Overflow and DRC count are blank until a run reaches
+global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 12 9 7 8 9 7 16
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - conv_partition
+     - 2d017ab
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,940
+   * - R02
+     - conv_partition
+     - f832d48
+     - placement
+     - +31.6
+     - 0
+     - -7.7
+     - 
+     - 
+     - 5,533
+   * - R03
+     - razorbill
+     - f832d48
+     - placement
+     - +57.2
+     - 0
+     - +33.0
+     - 
+     - 
+     - 5,354
+
+Records:
+
+- `R01: first synthesis and the lane count <r01_first_synthesis.rst>`_
+- `R02 and R03: placement of both levels <r02_placement.rst>`_
