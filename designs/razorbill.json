@@ -27,28 +27,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.741, "target_ns": 0.741},
-    {"port": "link_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "razorbill_tb",
-    "files": ["tb/razorbill_model_pkg.sv", "tb/razorbill_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/razorbill_model_pkg.sv",
+      "tb/razorbill_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_partition2.u_weights.g_macro[1] +sram_fault_bit=77 +sram_fault_value=1 +fault_macro=weight +fault_partition=2 +fault_index=1",
+      "+test=resets +seed=1",
+      "+test=review_ingest",
+      "+test=review_conv"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/razorbill_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/razorbill/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/razorbill/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
