@@ -85,7 +85,8 @@
   "model": "tb/razorbill_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "conv_partition"
   ],
   "platform": "asap7",
   "flow": {
