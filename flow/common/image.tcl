@@ -14,4 +14,9 @@ set view {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 }
-gui::show "$view; save_image -resolution 0.25 $::env(IMAGE)" false
+# Draw at 0.25 um a pixel unless the caller asks for another scale
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+gui::show "$view; save_image -resolution $resolution $::env(IMAGE)" false

@@ -1,0 +1,17 @@
+# Pictures for the documents
+
+DOC_IMAGES := doc/images/razorbill_placed.png doc/images/conv_partition_placed.png
+
+.PHONY: doc-images
+doc-images: $(DOC_IMAGES)
+
+# Draw each placed level small enough for the README
+doc/images/%_placed.png: $(BUILD)/%/6_place.odb flow/common/image.tcl
+	@mkdir -p doc/images $(BUILD)/$*/logs
+	@echo "[$*] document picture: $@"
+	@$(level_env) QT_QPA_PLATFORM=offscreen IMAGE=$@ IMAGE_RESOLUTION=$(if $(filter razorbill,$*),0.8,0.4) \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/doc_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/doc_image.log; exit 1; }
+
+# The top's picture needs the partition's abstract
+doc/images/razorbill_placed.png: private LEF_CELLS := $(LEF_CELLS) $(BUILD)/conv_partition/abstract/conv_partition.lef
