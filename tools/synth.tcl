@@ -33,7 +33,9 @@ read_rtl -top $top {*}$defines {*}$::env(RTL)
 # Flow mode constraints, which source the sign-off port budget script
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
-synthesize
+# Write the inner stages beside the netlist as hints for the equivalence
+# check. They leave the netlist unchanged.
+synthesize -stages $::env(LEVEL_DIR)/1_synth_stages
 
 # Reports
 report_results > $reports/1_synth_results.txt

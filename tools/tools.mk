@@ -16,3 +16,5 @@ run_layout = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>
 
 # Scripts of the router's own, which the layout stages source where present
 export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+
+include tools/equiv.mk
