@@ -38,7 +38,7 @@ ci-early: ci-flow
 
 # Floorplan and scan targets, the checks' own bad inputs, and the four-state run
 ci-checks: ci-flow
-	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases
+	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases
 
 .PHONY: vtmix-cases fourstate
 vtmix-cases:
