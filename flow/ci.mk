@@ -38,7 +38,7 @@ ci-early: ci-flow
 
 # Floorplan and scan targets, the checks' own bad inputs, and the four-state run
 ci-checks: ci-flow
-	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases
+	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof
 
 .PHONY: vtmix-cases fourstate
 vtmix-cases:
@@ -49,3 +49,11 @@ vtmix-cases:
 fourstate:
 	@echo "four-state reset check"
 	@sh tools/fourstate.sh
+
+# Proof behind the scan data exceptions of the functional modes
+.PHONY: scan-select-proof
+scan-select-proof:
+	@echo "scan select proof: every scan cell of the slow corner libraries"
+	@$(PYTHON) scripts/prove_scan_select.py $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*LVT_SS_nldm_*.lib)
+	@echo "scan select proof: tests/cases/scan_exception/leaky_scan_cell.lib must fail"
+	@if $(PYTHON) scripts/prove_scan_select.py tests/cases/scan_exception/leaky_scan_cell.lib; then echo "scan select proof: the leaky cell passed"; exit 1; fi

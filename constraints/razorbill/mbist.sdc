@@ -28,6 +28,8 @@ source [file join [file dirname [info script]] tap.sdc]
 # paths keep the crossings' bound of one core period and lose only their
 # hold check. The chains are stitched in the layout, so the netlist of
 # synthesis has no scan data pin yet.
+# The scan select proof (make scan-select-proof) shows from every scan
+# cell's Liberty function that SI is ignored while SE is 0.
 set scan_data_pins [get_pins -quiet */SI]
 if {[llength $scan_data_pins]} {
   # Bound the scan data like a crossing
