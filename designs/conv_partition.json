@@ -42,6 +42,7 @@
       "+test=bist +seed=5",
       "+test=bist_fault +sram_fault=u_weights.g_macro[2]. +sram_fault_bit=77 +sram_fault_value=1 +fault_flag=2",
       "+test=bist_fault +sram_fault=u_features.g_macro[6]. +sram_fault_bit=5 +sram_fault_value=0 +fault_flag=10",
+      "+test=bist_fault +sram_fault=u_sram. +sram_fault_bit=100 +sram_fault_value=1 +fault_flags=fff",
       "+test=reset +seed=6"
     ],
     "timescale": "1ns/1ps"

@@ -164,6 +164,7 @@ module conv_partition_tb;
   int attempts = 8;
   int phase_sites = 48;
   int reloaded_words = 32;
+  int staged_words = 8;
   int mixed_sites = 40;
   int sustained_sites = 64;
   int mixed_requests = 2000;
@@ -663,6 +664,23 @@ module conv_partition_tb;
       write_weight_word(macro, word, weight_word(macro, word), 1'b1);
     end
 
+    // Stage quarters 0 to 2 of new words and never send quarter 3, so the old words stay
+    $display("conv: quarters 0 to 2 of %0d words without quarter 3", staged_words);
+    for (int n = 0; n < staged_words; n++) begin
+      int macro;
+      int word;
+      int channel;
+      macro = $urandom_range(0, 3);
+      word = $urandom_range(0, 16 * KERNEL - 1);
+      for (int q = 0; q < 3; q++) begin
+        cfg_beat(1'b1, {2'(macro), 8'(word), 2'(q)}, $urandom, 3);
+        channel = $urandom_range(0, OUTPUTS - 1);
+        if ($urandom_range(0, 1) == 0)
+          write_requant(channel, scale[channel], shift[channel]);
+      end
+    end
+    idle(20);
+
     $display("conv: %0d sites into bank A while gathering bank B", phase_sites);
     for (int n = 0; n < phase_sites; n++) begin
       site = random_site($urandom_range(1, KERNEL), $urandom_range(0, SITES - 1), 1'b0);
@@ -902,6 +920,35 @@ module conv_partition_tb;
       fail($sformatf("bist_fail is %b after bist_clear", bist_fail));
   endtask
 
+  // Read one word against its inverted background, which every macro must flag
+  task automatic mismatch_flags();
+    int address;
+    int background;
+
+    address = $urandom_range(0, macro_words - 1);
+    background = $urandom_range(0, backgrounds - 1);
+    bist_op(1'b1, address, 1'b0, background);
+
+    // Read without a compare
+    bist_op(1'b0, address, 1'b1, background);
+    bist_cmp = 1'b0;
+    idle(8);
+    if (bist_fail !== '0)
+      fail($sformatf("bist_fail is %b after a read without bist_cmp", bist_fail));
+
+    // Compare with the inverted background
+    bist_op(1'b0, address, 1'b1, background);
+    idle(8);
+    if (bist_fail !== '1)
+      fail($sformatf("bist_fail is %b after a failing compare in every macro", bist_fail));
+
+    // Keep the flags through a passing compare
+    bist_op(1'b0, address, 1'b0, background);
+    idle(8);
+    if (bist_fail !== '1)
+      fail($sformatf("bist_fail is %b after a passing compare, expected all flags kept", bist_fail));
+  endtask
+
   task automatic run_bist(bit fault);
     int          fault_flag;
     int          fault_bit;
@@ -909,28 +956,32 @@ module conv_partition_tb;
     string       fault_name;
     logic [11:0] expected;
     int          faulty [2];
+    int          bank_faults;
     logic [SLICE_W-1:0] data;
     site_t       site;
 
+    // Take one flag or a mask of flags
     expected = '0;
     if (fault) begin
+      if ($value$plusargs("fault_flag=%d", fault_flag) && fault_flag >= 0 && fault_flag < PART_MACROS)
+        expected[fault_flag] = 1'b1;
+      else
+        void'($value$plusargs("fault_flags=%h", expected));
       if (!$value$plusargs("sram_fault=%s", fault_name) ||
-          !$value$plusargs("fault_flag=%d", fault_flag) ||
           !$value$plusargs("sram_fault_bit=%d", fault_bit) ||
           !$value$plusargs("sram_fault_value=%d", fault_value) ||
-          fault_flag < 0 || fault_flag >= PART_MACROS) begin
-        fail("bist_fault needs +sram_fault, +sram_fault_bit, +sram_fault_value and +fault_flag");
+          expected == '0) begin
+        fail("bist_fault needs +sram_fault, +sram_fault_bit, +sram_fault_value and +fault_flag or +fault_flags");
         finish_bench();
       end
-      expected[fault_flag] = 1'b1;
-      $display("bist_fault: %s bit %0d stuck at %0d, expecting flag %0d",
-               fault_name, fault_bit, fault_value, fault_flag);
+      $display("bist_fault: %s bit %0d stuck at %0d, expecting flags %b",
+               fault_name, fault_bit, fault_value, expected);
     end
 
     apply_reset(10);
     monitor_on = 1'b1;
 
-    // Find the bank of the faulty macro through the gather port
+    // Find the banks of the faulty macros through the gather port
     if (fault) begin
       $display("bist_fault: locating the stuck bit through copies and gathers");
       for (int bank = 0; bank < bank_count; bank++)
@@ -960,12 +1011,12 @@ module conv_partition_tb;
       end
       $display("bist_fault: %0d sites of bank A and %0d of bank B show the stuck bit",
                faulty[0], faulty[1]);
-      if (fault_flag < 4 && (faulty[0] != 0 || faulty[1] != 0))
-        fail("bist_fault: a weight macro fault shows in the feature banks");
-      if (fault_flag >= 4 && fault_flag < 8 && (faulty[0] != 256 || faulty[1] != 0))
-        fail("bist_fault: flag of bank A expected, but the faulty sites are not 256 of bank A");
-      if (fault_flag >= 8 && (faulty[1] != 256 || faulty[0] != 0))
-        fail("bist_fault: flag of bank B expected, but the faulty sites are not 256 of bank B");
+      for (int bank = 0; bank < bank_count; bank++) begin
+        bank_faults = macro_words * $countones(expected[4 + 4 * bank +: 4]);
+        if (faulty[bank] != bank_faults)
+          fail($sformatf("bist_fault: %0d sites of bank %0d show the stuck bit, but the flags give %0d",
+                         faulty[bank], bank, bank_faults));
+      end
     end
 
     // Select the test path and clear the flags
@@ -1019,10 +1070,13 @@ module conv_partition_tb;
       check_banks("bist");
     end
 
-    // Clear the flags through the command
+    // Raise every flag through the command, then clear them
     next_cycle();
     bist_sel = 1'b1;
     idle(4);
+    clear_flags();
+    $display("%s: reading against the inverted background", test_name);
+    mismatch_flags();
     clear_flags();
     next_cycle();
     bist_sel = 1'b0;
