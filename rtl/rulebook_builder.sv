@@ -210,8 +210,13 @@ module rulebook_builder
     .gated_clk (neighbor_clk)
   );
 
+  // Select the field by a fixed position, because the flattened form of a
+  // variable part-select here is misread by the simulator
   always_ff @(posedge neighbor_clk) begin
-    neighbors_q[ENTRY_W*answer_step_q +: ENTRY_W] <= {answer_hit, answer_site};
+    for (int j = 0; j < NEIGHBORS; j++) begin
+      if (answer_step_q == 3'(j))
+        neighbors_q[ENTRY_W*j +: ENTRY_W] <= {answer_hit, answer_site};
+    end
   end
 
   // Queue the word write
