@@ -58,13 +58,15 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - S
      - ``scan_en`` reaches the partition's loads through a buffer tree with
        no register.
-     - Floorplan and scan check; shift simulation (not yet built)
+     - Scan shift simulation through every chain of the placed netlists
+       (``make LEVEL-scan-shift``); launch-off-capture pattern not yet
+       simulated
    * - R6
      - Partition chains cross the partition boundary with no lockup latch.
      - S
      - A lockup latch at the entry and exit of every partition chain,
        inside the partition.
-     - Scan check on the stitched partition
+     - Floorplan check (chains and latches); scan shift simulation
    * - R7
      - ``trst_n`` with ``tck`` parked does not reset the TAP, and a
        synchronizer swallows the first ``tms`` edges after release.
@@ -77,15 +79,17 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
        target (48 lanes give 22 x 48 = 1,056 cycles).
      - S
      - ``MAC_LANES`` is 32 or 64, checked at elaboration.
-     - Elaboration assertion; ``workload`` prints ``pair_cycles`` and
-       ``mac_lanes``
+     - Elaboration assertion (48 lanes stop elaboration); ``workload``
+       prints ``pair_cycles`` and ``mac_lanes``
    * - R9
      - A Gray pointer bounded by the destination period can be seen two
        values ahead, so a full writer overwrites an unread slot.
      - S
      - Every crossing with the core is bounded by 741 ps.
-     - Constraints of every mode; ``signoff`` crossings and constrained
-       checks
+     - Constraints of every mode; early sign-off (``constrained``,
+       ``exceptions``, ``sdc``) on the placed top. The random pointer-delay
+       bench model is not built, because the bench may not reach inside the
+       design.
    * - R10
      - A beat is accepted at the edge where a reset asserts and then
        dropped by the logic in reset.
@@ -146,7 +150,7 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
        untimed.
      - M
      - ``clk`` and ``link_clk`` are timed together in shift.
-     - Shift-mode constraints and timing report
+     - Shift-mode constraints; placed shift timing in run R03
    * - R20
      - Not a fault: the output budget was worked from the clock port.
      - 
