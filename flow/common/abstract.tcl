@@ -1,6 +1,12 @@
 # Abstract views
 
-source flow/common/session.tcl
+# One corner a session, because with several corners loaded the fast view
+# takes the slow corner's clock-to-output and hides hold misses at the top
+source flow/common/corners.tcl
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "abstract: one corner at a time, not '$corner'"
+}
 open_stage 6_place
 file mkdir $level_dir/abstract
 
@@ -11,6 +17,9 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $level_dir/abstract/$level.lef
-write_timing_model -library_name ${level}_ss $level_dir/abstract/${level}_ss.lib
-puts "abstract: $level_dir/abstract/$level.lef and ${level}_ss.lib"
+# Write the LEF once, from the slow corner's session
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/abstract/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $level_dir/abstract/${level}_$corner.lib
+puts "abstract: $level_dir/abstract/${level}_$corner.lib"
