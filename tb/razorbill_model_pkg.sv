@@ -448,18 +448,17 @@ package razorbill_model_pkg;
       int others[9];
       for (int k = 0; k < 9; k++)
         others[k] = neighbor(site, k);
-      for (int n = 0; n < 9 * CHANNELS; n++) begin
-        int k = n / CHANNELS;
-        int c = n % CHANNELS;
-        int value;
+      for (int k = 0; k < 9; k++) begin
         if (others[k] < 0)
           continue;
-        value = features[others[k] * CHANNELS + c];
-        if (value == 0)
-          continue;
-        if (!weight_is_known(k, o, c) && error == "")
-          error = $sformatf("weight k=%0d o=%0d c=%0d is used but was never written", k, o, c);
-        sum += longint'(value) * longint'(weight(k, o, c));
+        for (int c = 0; c < CHANNELS; c++) begin
+          int value = features[others[k] * CHANNELS + c];
+          if (value == 0)
+            continue;
+          if (!weight_is_known(k, o, c) && error == "")
+            error = $sformatf("weight k=%0d o=%0d c=%0d is used but was never written", k, o, c);
+          sum += longint'(value) * longint'(weight(k, o, c));
+        end
       end
       return sum;
     endfunction

@@ -946,7 +946,8 @@ module razorbill_tb;
     $display("%s: model self-check done", test_name);
   endfunction
 
-  // Workload: half-load ingest, then a convolution under full-rate ingest
+  // Workload: half-load ingest, then a three-pass convolution under
+  // full-rate ingest
 
   task automatic test_workload();
     int x, y;
@@ -960,7 +961,9 @@ module razorbill_tb;
     int stalls;
     int taken_before;
 
-    // Center and horizontal neighbors
+    // Center and horizontal neighbors, three passes. Pass 3 reads bank A,
+    // which pass 2 wrote, for sites 0 to 1,023 in every partition.
+    send_register(8'h00, 2);
     send_register(8'h01, 6);
     send_register(8'h02, 0);
     random_weights(-64, 63);
@@ -1064,7 +1067,8 @@ module razorbill_tb;
     end
     $display("FIGURE mac_lanes %0d", MAC_LANES);
 
-    // Second frame
+    // Second frame, in one pass
+    send_register(8'h00, 0);
     send_frame_end();
     wait_idle(200000, "workload second frame");
     $display("workload: second frame checked, %0d frames, %0d beats", out_frames, consumed);
@@ -1514,6 +1518,19 @@ module razorbill_tb;
     send_frame_end();
     wait_idle(100000, "review_ingest: shared sites");
 
+    // Hold the output back so the result FIFO fills behind a waiting beat
+    $display("review_ingest: isolated sites under heavy back-pressure");
+    new_frame_sites();
+    for (int i = 0; i < 12; i++) begin
+      pick_single(x, y);
+      send(event_beat(x, y, i % 2, timestamp + 9 * i));
+    end
+    timestamp += 120;
+    ready_pct = 4;
+    send_frame_end();
+    wait_idle(100000, "review_ingest: heavy back-pressure");
+    ready_pct = 100;
+
     // Empty frames, with no drops and with the count saturated
     $display("review_ingest: empty frames");
     send_frame_end();
@@ -1668,6 +1685,14 @@ module razorbill_tb;
     send_frame_end();
     wait_idle(100000, "review_conv: grid edges");
     $display("review_conv: grid edges checked");
+
+    // Send quarters 0 to 2 of every center word of partition 3 with no
+    // quarter 3, which must leave the words as they were
+    for (int m = 0; m < 4; m++)
+      for (int s = 0; s < 16; s++)
+        for (int q = 0; q < 3; q++)
+          send(weight_beat(3, m, 64 + s, q, $urandom));
+    $display("review_conv: partial center words sent to partition 3");
 
     // Dense clusters at 1, 2 and 3 passes, under back-pressure
     ready_pct = 35;
