@@ -43,13 +43,13 @@ module sram_256x128 (
   endfunction
 
   // Test path select
-  always_comb begin
-    test_word = expand_pattern(bist_pattern);
-    macro_ce = bist_sel ? bist_en : ce;
-    macro_we = bist_sel ? bist_we : we;
-    macro_addr = bist_sel ? bist_addr : addr;
-    macro_wdata = bist_sel ? test_word : wdata;
-  end
+  // The test word has its own assignment, so that simulation expands the
+  // pattern only when the pattern changes.
+  assign test_word = expand_pattern(bist_pattern);
+  assign macro_ce = bist_sel ? bist_en : ce;
+  assign macro_we = bist_sel ? bist_we : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wdata = bist_sel ? test_word : wdata;
 
   // Hold the macro disabled during scan shift
   fakeram_256x128 u_macro (
