@@ -4,7 +4,7 @@ SIGNOFF_LEVELS := conv_partition razorbill
 SIGNOFF_OUT := $(BUILD)/ci
 
 # Levels whose bench passes, so their mutants run too
-MUTANT_LEVELS := conv_partition
+MUTANT_LEVELS := conv_partition razorbill
 
 .PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-checks
 
