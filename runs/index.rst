@@ -52,7 +52,19 @@ global and detailed routing.
      - 
      - 5,354
 
+   * - R04
+     - both
+     - fc1409c
+     - placement
+     - +31.6 / +57.2
+     - 0
+     - -7.7 / +33.0
+     - 
+     - 
+     - 5,533 / 5,354
+
 Records:
 
 - `R01: first synthesis and the lane count <r01_first_synthesis.rst>`_
 - `R02 and R03: placement of both levels <r02_placement.rst>`_
+- `R04: the CI run from a clean clone <r04_ci_clone.rst>`_
