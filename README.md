@@ -20,55 +20,67 @@ corner.
 
 ## Status
 
-The design is **not signed off**. RTL, testbenches and the flow through
-placement are in place at both levels; clock tree, routing, GDS and the
-full sign-off run are open. The figures below come from commit `f832d48`
-(flow through placement, run R02 and R03 in [runs](runs/index.rst)) and from
-the sign-off command's bench check at commit `0a8ff0c` or later, as the
-table says.
+The design is **not signed off**. RTL, testbenches, constraints and the
+flow through placement are in place at both levels and pass CI; the clock
+tree, routing, GDS, the hand-off views and the full sign-off run are open.
+The placed figures below come from the CI run R04 at commit `fc1409c` (the
+same figures as runs R02 and R03, see [runs](runs/index.rst)); the bench
+figures come from the sign-off command's bench check at commit `c13c741`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed setup slack, every mode | within -37 ps at placement | partition +31.6 ps, top +57.2 ps | R02, R03 |
+| Core clock at SS, placed setup slack, every mode | within -37 ps at placement | partition +31.6 ps, top +57.2 ps | R04 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
 | Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 | bench `workload`, partition bench |
 | Memory test of 64 macros | under 30,000 core cycles | 20,607 | bench `mbist` |
-| SLVT share of cells | at most 35% at each level | partition 24.9%, top 18.3% | R02, R03 |
-| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops | R02 |
-| Scan chains, top | 8, within 2% | 8 of 634 to 636 flops | R03 |
-| Partition utilization | 62% | 59.7% at placement, before the tree and hold buffers | R02 |
-| Keep-out, pin sides, channels, layers | as specified | all pass the floorplan check | R02, R03 |
+| SLVT share of cells | at most 35% at each level | partition 24.9%, top 18.3% | R04 |
+| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops | R04 |
+| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops | R04, scan shift check |
+| Partition utilization | 62% | 59.7% at placement, before the tree and hold buffers | R04 |
+| Keep-out, pin sides, channels, layers | as specified | all pass the floorplan check | R04 |
 | Static IR drop | 0.8% partition, 1.6% top | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; the rest not run | CI |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and coverage pass; early sign-off passes; the rest not run | CI |
 
 Closed:
 
 - Both levels at full size (35,719 partition cells at 64 lanes, 18,455 of
   the top's own), synthesized, floorplanned, scan-swapped, stitched and
   placed, with every mode's placed timing inside the target.
-- The testbench (6 runs) and the partition testbench (9 runs) pass in the
-  sign-off command's bench check. The partition's bench catches the
-  sign-off command's mutants above its bars.
-- The four-state reset check, the floorplan check and the Vt mix check pass,
-  and each of the project's checks fails on its bad input.
+- The testbench (6 runs) and the partition testbench (10 runs) pass in the
+  sign-off command's bench check, and both catch its mutants above its bars
+  (27 of 30 at the top). Coverage passes at both levels. The survivors that
+  no port can show are listed with their reasons in `tb/survivors.txt`.
+- The synthesized and placed netlists of both levels are proved equal to
+  the RTL, and the scan shift simulation flushes every chain of both placed
+  netlists.
+- The four-state reset check, the floorplan check, the Vt mix check, the
+  scan checks, the equivalence check and the scan select proof pass, and
+  each fails on its own bad input.
+- The scan and TAP description is generated in
+  [doc/scan_description.rst](doc/scan_description.rst).
 
 Open:
 
-- Clock tree, routing, extraction, GDS and the hand-off views.
+- Clock tree, routing, extraction, GDS and the hand-off views. The clock
+  tree and the repair after it run on the partition (hold repaired in the
+  functional modes, not yet in shift); its global route still overflows
+  at the port cluster.
 - The full sign-off run at each level, and its figures (slack with
-  parasitics, IR drop, DRC and LVS).
-- The top's mutation check: with no mutant active, the workload, memory
-  test and convolution review runs fail on the RTL as the mutation check's
-  reader flattens it (wrong convolution results), while they pass on the RTL
-  as the simulator reads it. The cause is being traced; it is listed in
-  `signoff/pending`.
-- Equivalence proofs of the netlists, the scan shift simulation through
-  every chain and the scan description.
+  parasitics, IR drop, DRC and LVS), flat timing across the hierarchy,
+  gate-level runs of the bench, and the memory test on the final netlists.
 - RAM-sequential test patterns for the logic around the macros: the
   wrappers keep macro contents through scan shift, but no pattern
-  generator is available.
+  generator is available here.
 - `MAC_LANES` is 64 because its partition (35,719 cells) comes nearer the
   planned 65,000 than 32 lanes (30,809 cells); both are far below the plan.
+- The top bench takes about 40 s of simulation for its six runs, at the
+  edge of its budget.
+
+![Placed partition](doc/images/conv_partition_placed.png)
+
+The placed partition (242.5 x 163.1 um): the feature macros in pairs along
+the port edge (south), the weight macros lying at the far edge, and the
+port cluster at the east end of the south edge.
 
 ## Layout of the repository
 
@@ -95,10 +107,11 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design and bench at both levels, mutants, the flow through placement at full size, early sign-off on each placed design, the floorplan, Vt mix and four-state checks |
+| `make ci` | The test command: sign-off lock, design, bench and mutants at both levels, the flow through placement at full size, early sign-off on each placed design, and the project's own checks (floorplan, Vt mix, four-state reset, scan shift, equivalence, scan select proof), each also on its bad input |
 | `make conv_partition-place`, `make razorbill-place` | The flow of one level through placement (the top builds the partition first) |
 | `make LEVEL-timing` | Placed timing in every mode |
-| `make doc-images` | The pictures in `doc/images` |
+| `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level |
+| `make scan-description`, `make doc-images` | The generated scan description and the pictures in `doc/` |
 
 `THREADS` (default 4) sets the thread count of every tool run; results
 repeat exactly at a fixed count.
