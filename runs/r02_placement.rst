@@ -67,7 +67,7 @@ position and the voxel read-modify-write at about +61 ps.
      - 18.3%
    * - Scan chains
      - 12 of 396 to 397 flops, 24 lockup latches
-     - 8 of 634 to 636 flops, 8 lockup latches
+     - 8 of 602 to 604 flops (0.33% apart), 8 lockup latches
 
 The floorplan check passed at both levels (utilization, keep-out, pin sides,
 macro pin edges, channels, layers and chains), and ``signoff run --early``
