@@ -238,11 +238,13 @@ Ingest
 ``config_regs`` reads beats from the head of the ingress FIFO. An event
 goes through a fixed schedule of three core cycles. At the first edge all
 eight hash banks read the bucket row ``(x + 37 y) mod 256`` of the key
-``{y, x}``. In the read cycle the eight 17-bit keys are compared, the hit or
-the first empty slot is chosen, and the result is registered at the second
-edge, where a miss also writes the new slot with the next site index. The
-voxel word of the site is read at the third edge and written back with the
-bilinear split at the fourth, which is the next event's first edge. Every
+``{y, x}``, whose row address was computed and registered a cycle earlier.
+In the read cycle the eight 17-bit keys are compared, the hit or the first
+empty slot is chosen, and the result is registered at the second edge. At
+the third edge a miss writes the new slot with the next site index into its
+one bank, and the voxel word of the site is read. The word is written back
+with the bilinear split at the fourth edge, which is the next event's first
+edge. Every
 access of one event therefore ends before the next event's first access,
 so back-to-back events on one site or bucket see each other without a
 bypass. Three core cycles (2.22 ns) are less than a link cycle (2.5 ns),
