@@ -26,7 +26,9 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - Either reset empties both sides of the FIFO, each reset reaches the
        other domain through its own synchronizer, and ``ev_ready`` stays low
        until both domains are out of reset and the start-up clear is done.
-     - ``resets``, ``mbist``
+     - ``resets`` (each reset alone, together, swept over a beat's
+       crossing), ``mbist`` (core reset after a run with the link still
+       offering)
    * - R2
      - SRAM contents are never cleared after power-up or a memory test, so
        the first event reads unknown keys and phantom sites appear at the
@@ -34,7 +36,8 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - S
      - After every core reset the hash and voxel banks are cleared in 256
        cycles before the first beat is read.
-     - Four-state simulation; ``mbist``
+     - Four-state reset check with unknown macro contents; ``mbist`` (a
+       frame after a run and a core reset)
    * - R3
      - At a pass boundary the first gather of the next pass reads a bank
        address that the last result of the pass before has not yet
@@ -42,8 +45,8 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - S
      - The first gather of a pass and the voxel copy of the next close wait
        for the last result write of the pass before.
-     - ``review`` (two adjacent sites, 2 and 4 passes); one-access
-       assertion in the feature store
+     - ``review_conv`` (adjacent sites at 2 and 4 passes, clusters at 1 to
+       3 passes); one-access assertion in the feature store
    * - R4
      - A weight load queued behind events is written between passes, so a
        pass runs on mixed weights.
@@ -51,7 +54,8 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - Weight beats, ``PASSES``, ``REQUANT`` and frame ends wait at the
        FIFO head from a close until the frame's last result is in the
        output FIFO.
-     - ``review`` (weight and scale writes timed into pass 1)
+     - ``review_conv`` (frames before and after held weight, scale and
+       ``PASSES`` writes)
    * - R5
      - A partition that registers ``scan_en`` shifts or captures one pulse
        late in launch-off-capture.
@@ -105,12 +109,13 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - M
      - Events on new sites are dropped and counted once 1,024 sites are
        allocated.
-     - ``review`` (1,100 distinct sites)
+     - ``workload`` (76 sites beyond the table, dropped and counted with no
+       stall)
    * - R12
      - A voxel channel that reaches 128 reads as -128 in the lanes.
      - M
      - Channels saturate at 127.
-     - ``review`` (hot pixel)
+     - ``review_ingest`` (hot pixel), ``review_conv`` (hot block)
    * - R13
      - The pair figure counted start-up and missed 1,024.
      - M
@@ -127,12 +132,14 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - M
      - ``m_axis_tuser`` carries x, y and slice, ``tlast`` ends every frame,
        an empty frame gives one beat flagged empty.
-     - ``workload``, ``review``
+     - ``workload``, ``review_ingest`` (empty frames, drop count at
+       4,095)
    * - R16
      - Starting a memory test could withdraw a presented output beat.
      - M
      - A presented beat stays until it is accepted.
-     - ``review`` (memory test under back-pressure); protocol assertion
+     - ``mbist`` (memory test started under back-pressure); the bench's
+       held-beat check
    * - R17
      - Hold buffers at macro inputs were missing from the area budget.
      - M
@@ -162,7 +169,7 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
        about 116,000 link cycles.
      - M
      - Accepted, and stated in the interface specification.
-     - ``review`` prints the stall
+     - ``review_conv`` prints the stall
    * - C1
      - An asynchronously asserted reset reaches synchronous reset logic, so
        a link reset near a core clock edge clears some FIFO read-pointer
@@ -185,18 +192,19 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - S
      - ``ev_ready`` and ``m_axis_tvalid`` are flip-flop outputs of their own
        clocks, lowered before the logic behind them enters reset.
-     - ``review`` (``ev_ready`` changes only after a ``link_clk`` edge)
+     - ``resets`` and every run (``ev_ready`` and ``m_axis_tvalid`` change
+       only after an edge of their own clock)
    * - C4
      - Saturating accumulators give results that depend on the pair and
        channel order.
      - S
      - Sums are exact in 25 bits and clamped once at the end of the site.
-     - ``review`` (weights of 127 and -128, features of 127); partition
-       testbench
+     - ``review_conv`` (probes whose running sum passes the clamp before
+       the exact sum); partition testbench ``saturate``
    * - C5
      - The core reset after a memory test restarts it, because the request
        in the ``tck`` domain is still 1.
      - S
      - The controller starts only on a 0 to 1 change of the request after
        it has seen 0 since its last reset.
-     - ``mbist``
+     - ``mbist`` (core reset with the request left at 1)
