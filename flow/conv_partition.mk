@@ -16,6 +16,7 @@ conv_partition_DEFINES :=
 conv_partition_MACROS := fakeram_256x128
 conv_partition_MODES := func shift capture mbist
 conv_partition_FLOW_MODE := func
+conv_partition_REPAIR_MODES := func shift
 conv_partition_CHAINS := 12
 conv_partition_SCAN_SKIP :=
 conv_partition_ROUTING := M2-M6

@@ -214,7 +214,7 @@ backend_scripts := flow/common/corners.tcl flow/common/clock_settings.tcl flow/c
 
 # Clock tree
 $(BUILD)/%/7_cts.stamp: FORCE $(BUILD)/%/6_place.odb flow/common/cts.tcl $(backend_scripts) $(session) $$(level_sdc)
-	@$(STAMP) $@ "$(LAYOUT_VERSION)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_MACROS)" $(filter-out FORCE,$^)
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
 	$(call layout_stage,cts)
@@ -222,7 +222,7 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
 
 # Setup and hold repair after the tree
 $(BUILD)/%/8_cts_repair.stamp: FORCE $(BUILD)/%/7_cts.odb flow/common/cts_repair.tcl $(backend_scripts) $(session) $$(level_sdc)
-	@$(STAMP) $@ "$(LAYOUT_VERSION)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_REPAIR_MODES)" $(filter-out FORCE,$^)
 
 $(BUILD)/%/8_cts_repair.odb: $(BUILD)/%/8_cts_repair.stamp
 	$(call layout_stage,cts_repair)
@@ -230,7 +230,7 @@ $(BUILD)/%/8_cts_repair.odb: $(BUILD)/%/8_cts_repair.stamp
 
 # Global route and repair on the routes
 $(BUILD)/%/9_global_route.stamp: FORCE $(BUILD)/%/8_cts_repair.odb flow/common/global_route.tcl $(backend_scripts) $(session) $$(level_sdc)
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_ROUTING)" $(filter-out FORCE,$^)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_ROUTING) $($*_REPAIR_MODES)" $(filter-out FORCE,$^)
 
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/9_global_route.stamp
 	$(call layout_stage,global_route)
@@ -263,7 +263,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 
 # Timing views of the final layout, one session a corner, because a view
 # written with several corners loaded takes the slow clock to output
-$(BUILD)/%/views/done: $(BUILD)/%/final.odb flow/common/view.tcl
+$(BUILD)/%/views/done: $(BUILD)/%/final.odb flow/common/view.tcl $(backend_scripts) $(session) $$(level_sdc)
 	@for corner in ss tt ff; do \
 	  echo "[$*] view: $$corner"; \
 	  $(level_env) CORNERS=$$corner $(call run_layout,flow/common/view.tcl,$(BUILD)/$*/logs/view_$$corner.log); \
