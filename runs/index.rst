@@ -63,8 +63,20 @@ global and detailed routing.
      - 
      - 5,533 / 5,354
 
+   * - R05
+     - conv_partition
+     - 4d9b159
+     - global route (refused)
+     - +12.4
+     - 0
+     - +8.0
+     - 68 edges
+     - 
+     - 22,949 with macros
+
 Records:
 
 - `R01: first synthesis and the lane count <r01_first_synthesis.rst>`_
 - `R02 and R03: placement of both levels <r02_placement.rst>`_
 - `R04: the CI run from a clean clone <r04_ci_clone.rst>`_
+- `R05: the partition's clock tree and global route <r05_partition_back_end.rst>`_
