@@ -61,10 +61,14 @@ Closed:
 
 Open:
 
-- Clock tree, routing, extraction, GDS and the hand-off views. The clock
-  tree and the repair after it run on the partition (hold repaired in the
-  functional modes, not yet in shift); its global route still overflows
-  at the port cluster.
+- Clock tree, routing, extraction, GDS and the hand-off views. The stages
+  exist, and on the partition the tree and the repair after it meet setup
+  (+12.1 ps at SS) and hold (+11.4 ps at FF) in every mode (R05). Its
+  global route overflows by one track on 68 edges, and the four weight
+  macros, which the floorplan lays on their side, have no pin access for
+  the router, so the partition's macro placement must change (upright
+  macros in rows staggered in x) before it can route. The top has no back
+  end run yet.
 - The full sign-off run at each level, and its figures (slack with
   parasitics, IR drop, DRC and LVS), flat timing across the hierarchy,
   gate-level runs of the bench, and the memory test on the final netlists.
