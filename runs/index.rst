@@ -80,3 +80,4 @@ Records:
 - `R02 and R03: placement of both levels <r02_placement.rst>`_
 - `R04: the CI run from a clean clone <r04_ci_clone.rst>`_
 - `R05: the partition's clock tree and global route <r05_partition_back_end.rst>`_
+- `Sign-off report excerpts <signoff_excerpts.rst>`_
