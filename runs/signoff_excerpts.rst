@@ -40,7 +40,6 @@ beside it (so lock reads N/A there; it passes in the checkout).
    PASS  exceptions   3 of 3 items passed, 125 s
    PASS  sdc          40 of 40 items passed, 125 s
    figures: timed_endpoints=60104 exceptions=33 excepted_endpoints=30646 max_delays_ns=30.741
-   PASS  partition channels     2 channels of 8.964 to 8.964 um, at most 10 um
 
 Coverage
 --------
