@@ -66,9 +66,10 @@ Open:
   (+12.1 ps at SS) and hold (+11.4 ps at FF) in every mode (R05). Its
   global route overflows by one track on 68 edges, and the four weight
   macros, which the floorplan lays on their side, have no pin access for
-  the router, so the partition's macro placement must change (upright
-  macros in rows staggered in x) before it can route. The top has no back
-  end run yet.
+  the router, so the partition's macro placement must change before it can
+  route. A trial with all twelve macros upright in one row above the port
+  strip brought global route to 4 edges over, and has not routed yet. The
+  top has no back end run yet.
 - The full sign-off run at each level, and its figures (slack with
   parasitics, IR drop, DRC and LVS), flat timing across the hierarchy,
   gate-level runs of the bench, and the memory test on the final netlists.
