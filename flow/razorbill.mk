@@ -45,7 +45,7 @@ endif
 
 # The top's chains each hold registers of both clocks, which the shared
 # stitch does not balance, so the top stitches with its own script
-$(BUILD)/razorbill/5_stitch.stamp: $(BUILD)/%/5_stitch.stamp: FORCE $(BUILD)/%/4_gplace.odb flow/razorbill/stitch.tcl $(session)
+$(BUILD)/razorbill/5_stitch.stamp: $(BUILD)/%/5_stitch.stamp: FORCE $(BUILD)/%/4_gplace.odb flow/razorbill/stitch.tcl flow/common/scan_nets.tcl $(session)
 	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_CHAINS) $($*_SCAN_SKIP)" $(filter-out FORCE,$^)
 
 $(BUILD)/razorbill/5_stitch.odb: $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp

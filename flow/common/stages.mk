@@ -140,7 +140,7 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/4_gplace.stamp
 	$(call layout_stage,gplace)
 
 # Scan chains by placement
-$(BUILD)/%/5_stitch.stamp: FORCE $(BUILD)/%/4_gplace.odb flow/common/stitch.tcl $(session)
+$(BUILD)/%/5_stitch.stamp: FORCE $(BUILD)/%/4_gplace.odb flow/common/stitch.tcl flow/common/scan_nets.tcl $(session)
 	@$(STAMP) $@ "$(LAYOUT_VERSION) $($*_CHAINS)" $(filter-out FORCE,$^)
 
 $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp
