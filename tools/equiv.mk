@@ -37,7 +37,7 @@ equiv_source = $(strip $(if $(filter 1_synth,$(equiv_stage)),$(BUILD)/$(equiv_le
 
 # Liberty of cells, macros and blocks
 equiv_liberty = $(LIBERTY_SS) $(foreach macro,$($(equiv_level)_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-  $(foreach block,$($(equiv_level)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
+  $(foreach block,$($(equiv_level)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_ss.lib)
 
 # Clock ports of the constraints
 equiv_clocks = $(sort $(shell sed -n 's/.*create_clock.*get_ports *{*\([A-Za-z0-9_]*\).*/\1/p' constraints/$(equiv_level)/*.sdc))
