@@ -13,5 +13,5 @@ doc/images/%_placed.png: $(BUILD)/%/6_place.odb flow/common/image.tcl
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/doc_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/logs/doc_image.log; exit 1; }
 
-# The top's picture needs the partition's abstract
-doc/images/razorbill_placed.png: private LEF_CELLS := $(LEF_CELLS) $(BUILD)/conv_partition/abstract/conv_partition.lef
+# The top's picture needs the partition's LEF
+doc/images/razorbill_placed.png: private LEF_CELLS := $(LEF_CELLS) $(BUILD)/conv_partition/$(BLOCK_VIEWS)/conv_partition.lef

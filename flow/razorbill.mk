@@ -33,15 +33,9 @@ razorbill_ROUTING := M2-M7
 # the reset synchronizers, and the first stage of every synchronizer
 razorbill_SCAN_SKIP := u_tap.* u_*_reset.sync_q* *_sync.stage_q*[[]0*
 
-# Abstract of the partition, from its own flow
-razorbill_PARTITION ?= $(BUILD)/conv_partition/abstract
-razorbill_PARTITION_VIEWS := $(razorbill_PARTITION)/conv_partition.lef $(razorbill_PARTITION)/conv_partition_ss.lib
-$(BUILD)/razorbill/%: private LEF_CELLS := $(LEF_CELLS) $(razorbill_PARTITION)/conv_partition.lef
-$(BUILD)/razorbill/%: private LIBERTY_SS := $(LIBERTY_SS) $(razorbill_PARTITION)/conv_partition_ss.lib
-$(BUILD)/razorbill/1_synth.stamp $(BUILD)/razorbill/2_floorplan.stamp: $(razorbill_PARTITION_VIEWS)
-ifeq ($(razorbill_PARTITION),$(BUILD)/conv_partition/abstract)
-$(razorbill_PARTITION_VIEWS): $(BUILD)/conv_partition/abstract/done ;
-endif
+# The partition, read by its LEF and its timing view of each corner
+razorbill_BLOCKS := conv_partition
+razorbill_PARTITION := $(BUILD)/conv_partition/$(BLOCK_VIEWS)
 
 # The top's chains each hold registers of both clocks, which the shared
 # stitch does not balance, so the top stitches with its own script
@@ -87,3 +81,29 @@ razorbill_BUMP_PITCH := $(shell sed -n 's/^set bump_pitch_um //p' flow/razorbill
 .PHONY: razorbill-bumps
 razorbill-bumps: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
 	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml
+
+# Flat timing across the hierarchy: the top's and the partition's final
+# netlists and parasitics linked into one design, in every mode at the slow
+# and the fast corner, one session each. It fails on negative slack.
+razorbill_FLAT := $(foreach mode,$(razorbill_MODES),$(foreach corner,ss ff,$(mode)_$(corner)))
+flat_liberty = $(LIBERTY_$(1)) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD)/conv_partition/final.odb \
+    flow/razorbill/flat_timing.tcl $(wildcard constraints/razorbill/*.sdc)
+	@mkdir -p $(BUILD)/razorbill/logs $(BUILD)/razorbill/reports
+	@for run in $(razorbill_FLAT); do \
+	  mode=$${run%_*}; corner=$${run##*_}; \
+	  echo "[razorbill] flat timing: $$mode $$corner"; \
+	  case $$corner in ss) liberty="$(call flat_liberty,SS)";; ff) liberty="$(call flat_liberty,FF)";; esac; \
+	  LEVEL_DIR=$(BUILD)/razorbill BLOCK_DIR=$(BUILD)/conv_partition MODE=$$mode CORNER=$$corner \
+	    LIBERTY="$$liberty" LEF="$(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	    $(call run_layout,flow/razorbill/flat_timing.tcl,$(BUILD)/razorbill/logs/flat_$$run.log) || exit 1; \
+	done
+	@{ echo "flat timing, ps: mode, corner, setup, its total negative slack, hold, its total"; \
+	  cat $(foreach run,$(razorbill_FLAT),$(BUILD)/razorbill/reports/flat_$(run).txt); } > $@.part
+	@cat $@.part
+	@awk 'NR > 1 && ($$3 < 0 || $$5 < 0) { bad = 1 } END { exit bad }' $@.part || { echo "flat timing: negative slack"; exit 1; }
+	@mv $@.part $@
+
+.PHONY: razorbill-flat-timing
+razorbill-flat-timing: $(BUILD)/razorbill/reports/flat_timing.txt

@@ -308,6 +308,12 @@ def check_macro_orientation(report, design, masters, depth=5.0):
         master = masters.get(component["master"])
         if name not in blocks or not master["pins"]:
             continue
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            # Turned by 90 degrees, a macro's M4 pins face along the M4
+            # tracks under its full M4 obstruction, and no wire reaches them
+            checked += 1
+            wrong.append(f"{unescape(name)} is turned ({component['orient']}), so its M4 pins face along M4")
+            continue
         edge = pin_edge(master)
         w, h = master["width"], master["height"]
         ends = {"west": ((0, 0), (0, h)), "east": ((w, 0), (w, h)),
@@ -387,7 +393,7 @@ def trace_chains(design):
         return pin_nets.get((instance, pin))
 
     def following(net, through_gates):
-        """Next chain elements reached from a net through buffers and, at the end, gates."""
+        """Next chain elements reached from a net through buffers and inverters (CKINV too, which placement repair may use) and, at the end, gates."""
         seen, queue, found = {net}, [net], []
         while queue:
             current = queue.pop()
@@ -400,7 +406,7 @@ def trace_chains(design):
                     found.append(("flop", instance))
                 elif kind.startswith(("DLL", "DHL")) and pin == "D":
                     found.append(("latch", instance))
-                elif kind.startswith(("BUF", "HB", "INV")) or (through_gates and kind.startswith("AND2")):
+                elif kind.startswith(("BUF", "HB", "INV", "CKINV")) or (through_gates and kind.startswith("AND2")):
                     out = pin_nets.get((instance, "Y"))
                     if out and out not in seen:
                         seen.add(out)

@@ -37,9 +37,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # The partition, hardened once and placed four times
 [[macro]]
 name = "conv_partition"
-lef = "$build/conv_partition/abstract/conv_partition.lef"
+lef = "$build/conv_partition/views/conv_partition.lef"
 gds = "$build/conv_partition/final.gds"
-lib = { slow = "$build/conv_partition/abstract/conv_partition_ss.lib", typical = "$build/conv_partition/abstract/conv_partition_tt.lib", fast = "$build/conv_partition/abstract/conv_partition_ff.lib" }
+lib = { slow = "$build/conv_partition/views/conv_partition_ss.lib", typical = "$build/conv_partition/views/conv_partition_tt.lib", fast = "$build/conv_partition/views/conv_partition_ff.lib" }
 
 # Clock-domain crossings
 [[crossing]]

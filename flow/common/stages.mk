@@ -15,7 +15,7 @@
 #   LEVEL_CHAINS     scan chains stitched at this level
 #   LEVEL_SCAN_SKIP  glob patterns of flip-flops left off the chains
 #   LEVEL_ROUTING    signal routing layers, as M2-M6
-#   LEVEL_BLOCKS     hardened levels placed as blocks, read by their abstract
+#   LEVEL_BLOCKS     hardened levels placed as blocks, read by their views
 # The level's floorplan scripts lie in flow/LEVEL/ (see tools/README.rst).
 
 .SECONDEXPANSION:
@@ -49,9 +49,12 @@ LEF_CELLS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 # which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Abstract views of the blocks of a level, and the marks of their stages
-block_views = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef $(BUILD)/$(block)/abstract/$(block)_ss.lib)
-block_done = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/abstract/done)
+# Views of the blocks of a level, and the marks of their stages: the views
+# of the routed block, or with BLOCK_VIEWS=abstract those of the placed one,
+# so that a level above can start early
+BLOCK_VIEWS ?= views
+block_views = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block).lef $(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_ss.lib)
+block_done = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/done)
 
 # Liberty of one more corner: cells, macros (whose view is typical only) and
 # the blocks' views of that corner
@@ -270,18 +273,20 @@ $(BUILD)/%/views/done: $(BUILD)/%/final.odb flow/common/view.tcl $(backend_scrip
 	done
 	@touch $@
 
-# GDS of the final layout with the cells' own merged in by KLayout. The
-# technology file finds its LEF from the DEF's folder, without which the
-# GDS would lose its vias. Macros without a layout stay black boxes.
+# GDS of the final layout with the cells' and the blocks' own merged in by
+# KLayout. The technology file finds its LEF from the DEF's folder, without
+# which the GDS would lose its vias. Macros without a layout stay black
+# boxes.
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+block_gds = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/final.gds)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$(block_gds)
 	@echo "[$*] gds: started"
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
 	  --lef-files $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(filter %.lef,$(block_views))
 	@GDS_ALLOW_EMPTY="$$(echo '$($*_MACROS)' | tr ' ' '|')" klayout -zz \
-	  -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def -rd in_files="$(GDS_CELLS) $(block_gds)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@test -s $@

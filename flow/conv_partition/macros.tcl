@@ -1,21 +1,20 @@
 # Partition macros
 #
 # As drawn for partition 0, with the spine to the south and the die center
-# to the east. The eight feature macros stand along the port edge, because
-# the gather round trip crosses them: bank A macro k and bank B macro k form
-# pair k, pins facing each other across a channel that holds both wrappers,
-# pairs back to back from the west. They stand on a strip of rows along the
-# edge, which holds the port registers, so that the port cluster can reach
-# under them.
+# to the east. Every macro stands upright, because its pins are M4 squares
+# under a full M4 obstruction and an M4 wire reaches them only from the
+# side. The twelve stand in one row on a strip of rows along the port edge,
+# which holds the port registers, in six pairs whose pin edges face each
+# other across a channel and whose backs meet. Each channel then opens on
+# the port rows below and on the logic above. Weight macros at the far edge
+# were tried, and they wall off the east from the west from the strip to the
+# top, so that global route overflowed at the channel ends next to the wall.
 #
-# The four weight macros lie on their side at the far edge, two to a row,
-# with the rows' pins facing each other across a channel that holds the lane
-# groups. Each macro is thus centered on its own group of 16 lanes, and the
-# four groups meet in the channel, where the accumulators sum them. Standing
-# upright they would take 84 um of height beside the feature macros' 84,
-# more than the outline has. The block sits at the west end, so that the
-# east end stays one region for the control, the accumulators' outputs and
-# the row's way north from the ports.
+# The eight feature macros take the west part, because the gather round
+# trip crosses them, and bank A macro k and bank B macro k form pair k.
+# The four weight macros take the east part, macros 0 and 1 in one pair and
+# 2 and 3 in the other, under their lane groups and the accumulators, and
+# over the east end of the port cluster, where the row enters.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -23,15 +22,6 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set halo 2.0
-
-# Channel of a feature pair: 10 um of rows, with end caps for taps, inside
-# the halos. The two wrappers need about a fifth of it, and the hold buffers
-# on the macro inputs take the rest.
-set feature_channel 14.0
-
-# Channel of the lane groups between the two weight rows
-set lane_channel 24.0
 
 # Side of a placed macro that holds its signal pins
 proc placed_pin_side {inst} {
@@ -55,15 +45,21 @@ proc placed_pin_side {inst} {
   return none
 }
 
-# Orientation that turns pins on the native side to the given side
+# Upright orientation that turns pins on the native side to the given side
+# A macro turned by 90 degrees is refused, because its M4 pins then face
+# along the M4 tracks and the router cannot reach them.
 proc orientation {native side} {
   set turns {
-    west  {west R0 east MY south R90 north R270}
-    east  {east R0 west MY north R90 south R270}
-    south {south R0 north MX east R90 west R270}
-    north {north R0 south MX west R90 east R270}
+    west  {west R0 east MY}
+    east  {east R0 west MY}
+    south {south R0 north MX}
+    north {north R0 south MX}
   }
-  dict get [dict get $turns $native] $side
+  set upright [dict get $turns $native]
+  if {![dict exists $upright $side]} {
+    error "pins on the $native side reach the $side side only with the macro turned"
+  }
+  dict get $upright $side
 }
 
 # Place one macro with its lower left corner at x y, snapped east to the
@@ -113,30 +109,59 @@ set master [[lindex $features 0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 
-# Heights from the far edge down: weight rows, lane channel, feature macros,
-# and what is left for the strip of port rows, snapped to whole rows
-set weight_block [expr {2 * $macro_width + $lane_channel}]
-set strip [expr {$core_top - $core_bottom - $weight_block - $halo - $macro_height}]
-set strip [expr {floor($strip / 0.27) * 0.27}]
-if {$strip < 5.0} {
-  error "a core of [expr {$core_top - $core_bottom}] um leaves $strip um for the port rows under the feature macros"
-}
-set feature_bottom [expr {$core_bottom + $strip}]
+# Port rows under the macros
+set strip_rows 56
+set bottom [expr {$core_bottom + $strip_rows * 0.27}]
 
-# Feature pairs along the port edge, each macro snapped east of the last
-set x $core_left
+# Pitches on the 0.432 um grid that put_macro snaps to: back to back, and
+# across a channel. The six channels share what the macros leave of the
+# core width. The steps left over, and one from the channel of feature pair
+# 0, which global route never found short, widen the channels of feature
+# pairs 2 and 3 and of weight pair 0, which it found a track short.
+set grid 0.432
+set back [expr {int(ceil($macro_width / $grid - 1e-6))}]
+set free [expr {int(floor(($core_right - $core_left - $macro_width) / $grid + 1e-6)) - 5 * $back}]
+set share [expr {$free / 6}]
+set extra {-1 0 2 2 2 0}
+if {[tcl::mathop::+ {*}$extra] > $free - 6 * $share} {
+  error "a core of [expr {$core_right - $core_left}] um has no room for channels wider than [expr {$share * $grid - $macro_width}] um"
+}
+set across [lmap steps $extra {expr {$share + $steps}}]
+set channels [lmap steps $across {format %.3f [expr {$steps * $grid - $macro_width}]}]
+if {[tcl::mathfunc::min {*}$channels] < 5.0} {
+  error "channels of $channels um leave no rows in front of the macro pins"
+}
+
+# Macros from the west in pairs, pins facing across each channel: the
+# feature pairs, then the weight pairs
+set pairs {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set x [put_macro [lindex $features $pair] $x $feature_bottom east]
-  set x [put_macro [lindex $features [expr {$pair + 4}]] [expr {$x + $feature_channel}] $feature_bottom west]
+  lappend pairs [lindex $features $pair] [lindex $features [expr {$pair + 4}]]
+}
+lappend pairs {*}$weights
+set x $core_left
+set gaps {}
+foreach {first second} $pairs steps $across {
+  set left [put_macro $first $x $bottom east]
+  set right [put_macro $second [expr {$x + $steps * $grid}] $bottom west]
+  lappend gaps [list $left [expr {$right - $macro_width}]]
+  set x [expr {$x + ($steps + $back) * $grid}]
+}
+if {$right > $core_right + 1e-6} {
+  error "the macros end at $right um, past the core edge at $core_right um"
+}
+# Room at the ends of the crowded channels: keep global placement off the
+# last 12 um of every channel but the first (the quietest) and off 6 um
+# beyond each end, so that the wires leaving them find free tracks.
+# Blocking every channel end, or whole channels, only moved the overflow.
+# The blockages are soft, because a partial one fails the placement check
+# on the taps under it.
+set top [expr {$bottom + $macro_height}]
+foreach channel {1 2 3 4 5} {
+  lassign [lindex $gaps $channel] west east
+  create_blockage -soft -region [list [expr {$west - 4.0}] [expr {$bottom - 6.0}] [expr {$east + 4.0}] [expr {$bottom + 12.0}]]
+  create_blockage -soft -region [list [expr {$west - 4.0}] [expr {$top - 12.0}] [expr {$east + 4.0}] [expr {$top + 6.0}]]
 }
 
-# Weight rows at the far edge: macros 0 and 1 on the edge, pins down, 2 and
-# 3 below them, pins up
-set top_row [expr {$core_top - $macro_width}]
-set bottom_row [expr {$top_row - $lane_channel - $macro_width}]
-set x $core_left
-for {set column 0} {$column < 2} {incr column} {
-  put_macro [lindex $weights [expr {$column + 2}]] $x $bottom_row north
-  set x [expr {[put_macro [lindex $weights $column] $x $top_row south] + 2 * $halo}]
-}
-puts [format "macros: port rows %.2f um under the feature macros, lane channel %.1f um" $strip $lane_channel]
+puts [format "macros: port rows %.2f um, channels %s um from the west, %.3f um spare at the east edge" \
+  [expr {$bottom - $core_bottom}] $channels [expr {$core_right - $right}]]

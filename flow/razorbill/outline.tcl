@@ -2,10 +2,10 @@
 
 source $level_flow/settings.tcl
 
-# Read the partition size from its abstract
+# Read the partition size from its LEF
 set partition_master [[ord::get_db] findMaster conv_partition]
 if {$partition_master eq "NULL"} {
-  error "no abstract of conv_partition was read"
+  error "no LEF of conv_partition was read"
 }
 set tech_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition_width [expr {[$partition_master getWidth] / double($tech_dbu)}]

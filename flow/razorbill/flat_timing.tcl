@@ -1,0 +1,64 @@
+# Flat timing across the hierarchy, in one mode at one corner
+#
+# The top's final netlist and the partition's final netlist are linked into
+# one design, so that every path from a top register into a partition
+# register, and back, is timed through the partition's own cells and wires
+# rather than through its timing view. The top's parasitics are read for the
+# top, and the partition's for each of its four copies. The constraints are
+# the top's, with the partition's own case analysis of the memory test mode
+# applied to each copy.
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set level_dir $::env(LEVEL_DIR)
+set block_dir $::env(BLOCK_DIR)
+set reports $level_dir/reports
+
+# Cells and macros of the corner, and the LEF that linking needs
+define_corners $corner
+foreach file $::env(LIBERTY) {
+  read_liberty $file
+}
+foreach file $::env(LEF) {
+  read_lef $file
+}
+read_verilog $block_dir/final.v
+read_verilog $level_dir/final.v
+link_design razorbill
+
+# Parasitics: the top's wires, then each partition copy's
+read_spef $level_dir/final.spef
+set copies [lsort [lmap inst [get_cells -filter "ref_name == conv_partition" *] {get_full_name $inst}]]
+if {[llength $copies] != 4} {
+  error "flat_timing: [llength $copies] copies of conv_partition in the top, not 4"
+}
+foreach copy $copies {
+  read_spef -path $copy $block_dir/final.spef
+}
+
+# Constraints of the mode, with the built trees
+set ::clock_tree_built 1
+read_sdc constraints/razorbill/$mode.sdc
+if {$mode eq "mbist"} {
+  # The partition's memory test select, as its own mbist constraints hold it
+  set pins [get_pins -quiet [lmap copy $copies {string cat $copy "/u_control.command_sel_q*/QN"}]]
+  if {[llength $pins] != 4} {
+    error "flat_timing: [llength $pins] memory test select registers in the partitions, not 4"
+  }
+  set_case_analysis 0 $pins
+}
+set_propagated_clock [all_clocks]
+
+# Worst paths and limit violations
+set name flat_${mode}_$corner
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/${name}_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $reports/${name}_paths.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/${name}_paths.txt
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set file [open $reports/$name.txt w]
+puts $file [format "%-8s %-6s %8.1f %10.1f %8.1f %10.1f" $mode $corner $setup [total_negative_slack -max] \
+  $hold [total_negative_slack -min]]
+close $file
+puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
