@@ -1,13 +1,15 @@
 # Equivalence checks
 
 # Netlists to check, by stage
-EQUIV_STAGES ?= 1_synth 6_place
+EQUIV_STAGES ?= 1_synth final
 
 # Wall time of one check in seconds
 EQUIV_BUDGET ?= 1800
 
-# Scan ports of a layout netlist
+# Scan ports of a layout netlist, held at 0: a level's own list where its
+# flow makefile gives one
 EQUIV_SCAN_CONSTANTS := scan_en test_mode
+equiv_constants = $(or $($(equiv_level)_TEST_PORTS),$(EQUIV_SCAN_CONSTANTS))
 EQUIV_SCAN_OUTPUTS := scan_out
 
 # Reference of the RTL
@@ -70,7 +72,7 @@ $(BUILD)/%/verdict.txt: FORCE $$(equiv_source) $$(BUILD)/$$(equiv_level)/1_synth
 	  --top $(equiv_level) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)))
 
 	@liberty=$$(for file in $(equiv_liberty); do printf "'%s', " "$$(realpath $$file)"; done); \
-	  constants=; for port in $(if $(equiv_synthesized),,$(EQUIV_SCAN_CONSTANTS)); do constants="$$constants$$port: 0, "; done; \
+	  constants=; for port in $(if $(equiv_synthesized),,$(equiv_constants)); do constants="$$constants$$port: 0, "; done; \
 	  sed -e "s|@TOP@|$(equiv_level)|" -e "s|@LIBERTY@|$${liberty%, }|" \
 	    -e "s|@CLOCKS@|$$(printf "'%s', " $(equiv_clocks) | sed 's/, $$//')|" \
 	    -e "s|@CONTROL_RULE@|$(equiv_control_rule)|" -e "s|@CONSTANTS@|$${constants%, }|" \
