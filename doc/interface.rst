@@ -449,8 +449,9 @@ Partition ports
 synchronous to ``clk``. Every functional input is captured by a flip-flop
 next to its pin, and every functional output comes from one, so each port
 timing budget is a flip-flop to flip-flop path split between the levels.
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out`` are not registered. The top drives ``cfg_valid`` and
+``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
+registered. The partition has no ``test_mode``: the top gates every scan
+output with its own. The top drives ``cfg_valid`` and
 ``row_copy`` to each partition separately and every other input to all four
 alike.
 
@@ -493,7 +494,7 @@ alike.
    * - ``bist_fail[11:0]``
      - out
      - Sticky fail flag of each macro
-   * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - 
      - Scan
 

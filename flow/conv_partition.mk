@@ -19,4 +19,6 @@ conv_partition_FLOW_MODE := func
 conv_partition_REPAIR_MODES := func shift
 conv_partition_CHAINS := 12
 conv_partition_SCAN_SKIP :=
+# Test inputs, held at 0 where a check needs function alone
+conv_partition_TEST_PORTS := scan_en
 conv_partition_ROUTING := M2-M6

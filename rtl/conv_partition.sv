@@ -39,7 +39,6 @@ module conv_partition
   output logic [PART_MACROS-1:0] bist_fail,
 
   input  logic                   scan_en,
-  input  logic                   test_mode,
   input  logic [PART_CHAINS-1:0] scan_in,
   output logic [PART_CHAINS-1:0] scan_out
 );

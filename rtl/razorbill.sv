@@ -443,7 +443,6 @@ module razorbill
     .bist_clear         (mbist_clear),
     .bist_fail          (bist_fail[TOP_MACROS + 0*PART_MACROS +: PART_MACROS]),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS]),
     .scan_out           (chain_out[TOP_CHAINS + 0*PART_CHAINS +: PART_CHAINS])
   );
@@ -479,7 +478,6 @@ module razorbill
     .bist_clear         (mbist_clear),
     .bist_fail          (bist_fail[TOP_MACROS + 1*PART_MACROS +: PART_MACROS]),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS]),
     .scan_out           (chain_out[TOP_CHAINS + 1*PART_CHAINS +: PART_CHAINS])
   );
@@ -515,7 +513,6 @@ module razorbill
     .bist_clear         (mbist_clear),
     .bist_fail          (bist_fail[TOP_MACROS + 2*PART_MACROS +: PART_MACROS]),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS]),
     .scan_out           (chain_out[TOP_CHAINS + 2*PART_CHAINS +: PART_CHAINS])
   );
@@ -551,7 +548,6 @@ module razorbill
     .bist_clear         (mbist_clear),
     .bist_fail          (bist_fail[TOP_MACROS + 3*PART_MACROS +: PART_MACROS]),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS]),
     .scan_out           (chain_out[TOP_CHAINS + 3*PART_CHAINS +: PART_CHAINS])
   );

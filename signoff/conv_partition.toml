@@ -43,7 +43,7 @@ name = ["rst_n"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
@@ -52,6 +52,25 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
+
+# Power on the densest convolution run, every lane busy, with each macro
+# counted at the specification's 2.0 mW of an active 256x128 memory. All
+# twelve count as active, as in a memory test, so that the drop bounds both
+# the workload and the memory test activity.
+[power]
+workload = "test=conv,seed=1"
+macro_mw.fakeram_256x128 = 2.0
+
+# Outside shift, scan_in has no at-speed path (its false path makes it an
+# asynchronous input) and the tester holds it. The lockup latch at each
+# chain's entry takes it, and feeds only the scan data pin of the chain's
+# first flip-flop, which scan_en = 0 deselects in these modes.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["scan_lockup_in_*"]
+modes = ["func", "capture", "mbist"]
+reason = "scan input, held by the tester outside shift, into the entry lockup latch of its chain"
 
 [[allow]]
 what = "latch"

@@ -108,7 +108,6 @@ module conv_partition_tb;
   logic                   bist_clear;
   logic [PART_MACROS-1:0] bist_fail;
   logic                   scan_en;
-  logic                   test_mode;
   logic [PART_CHAINS-1:0] scan_in;
   logic [PART_CHAINS-1:0] scan_out;
 
@@ -143,7 +142,6 @@ module conv_partition_tb;
     .bist_clear         (bist_clear),
     .bist_fail          (bist_fail),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in),
     .scan_out           (scan_out)
   );
@@ -1184,7 +1182,6 @@ module conv_partition_tb;
     bist_cmp = 1'b0;
     bist_clear = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
     clear_model();
 

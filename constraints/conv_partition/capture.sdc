@@ -3,8 +3,6 @@
 set period 741
 source [file join [file dirname [info script]] clock.sdc]
 
-# Test mode on for the launch and capture pulses
-set_case_analysis 1 [get_ports test_mode]
 # Launch and capture with the chains closed
 set_case_analysis 0 [get_ports scan_en]
 

@@ -3,9 +3,7 @@
 set period 741
 source [file join [file dirname [info script]] clock.sdc]
 
-# Functional operation, with the test inputs held inactive
-set_case_analysis 0 [get_ports test_mode]
-# No shift outside the scan modes
+# Functional operation: no shift outside the scan modes
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]

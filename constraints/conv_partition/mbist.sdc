@@ -3,8 +3,6 @@
 set period 741
 source [file join [file dirname [info script]] clock.sdc]
 
-# Memory test runs with the test inputs held as in function
-set_case_analysis 0 [get_ports test_mode]
 # No shift during a memory test
 set_case_analysis 0 [get_ports scan_en]
 # The partition's registered memory test select stays 1 for the whole run,

@@ -32,7 +32,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports, unregistered, with the top's scan budget of 40% outside
 set scan_share 0.40
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]

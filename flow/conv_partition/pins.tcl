@@ -14,7 +14,7 @@ set pin_groups {
   {gather_req_*}
   {gather_slice_*}
   {feat_*}
-  {clk rst_n scan_en test_mode}
+  {clk rst_n scan_en}
   {row_valid row_first row_last row_kpos* row_site* row_out_bank row_copy row_data*}
 }
 

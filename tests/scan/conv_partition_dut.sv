@@ -42,7 +42,6 @@ module scan_dut (
     .bist_clear         (1'b0),
     .bist_fail          (),
     .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .scan_in            (scan_in[CHAINS-1:0]),
     .scan_out           (scan_out[CHAINS-1:0])
   );
