@@ -8,6 +8,12 @@
 #              hold at every corner
 #   repair     10% of the logic for placement repair and the clock tree
 # Taps are counted from the rows that the outline gives.
+#
+# The outline was frozen with the RTL, at what this estimate gave then, so
+# that a small change in synthesis does not move every macro channel that
+# routing was closed on. The estimate is still made and reported, and an
+# estimate over 2% larger than the frozen core stops the floorplan.
+set frozen_core {238.194 158.760}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -69,6 +75,16 @@ set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($aspect * $height / $site_width))}]
 set width [expr {$sites * $site_width}]
 
+# The frozen outline, checked against the estimate
+lassign $frozen_core frozen_width frozen_height
+if {$width * $height > 1.02 * $frozen_width * $frozen_height} {
+  error [format "outline: the estimate of %.3f x %.3f um is over 2%% larger than the frozen core of %.3f x %.3f um" \
+    $width $height $frozen_width $frozen_height]
+}
+set estimate [format "%.3f x %.3f" $width $height]
+set width $frozen_width
+set height $frozen_height
+
 set report [open $reports/2_floorplan_outline.txt w]
 foreach {name value} [list \
     "synthesized cells (um2)" [format %.1f $cell_area] \
@@ -80,7 +96,8 @@ foreach {name value} [list \
     "expected cells (um2)" [format %.1f $final_cells] \
     "macros (um2)" [format %.1f $macro_area] \
     "taps (estimate)" [format %.0f $taps] \
-    "core (um)" [format "%.3f x %.3f" $width $height] \
+    "core estimate (um)" $estimate \
+    "core, frozen (um)" [format "%.3f x %.3f" $width $height] \
     "die (um)" [format "%.3f x %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]] {
   puts $report [format "%-26s %s" $name $value]
   puts [format "outline: %-26s %s" $name $value]
