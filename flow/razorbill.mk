@@ -26,6 +26,7 @@ razorbill_DEFINES :=
 razorbill_MACROS := fakeram_256x128 fakeram7_256x32
 razorbill_MODES := func shift capture mbist
 razorbill_FLOW_MODE := func
+razorbill_REPAIR_MODES := func shift
 razorbill_CHAINS := 8
 razorbill_ROUTING := M2-M7
 

@@ -22,11 +22,14 @@ source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] ingress.sdc]
 source [file join [file dirname [info script]] tap.sdc]
 
+# The tester drives scan_in only while shifting at 10 ns, so these ports
+# have no at-speed paths, as in the partition's constraints
+set_false_path -from [get_ports scan_in*]
+
 # With scan_en held at 0 no scan flip-flop selects its scan input, so the
 # scan data pins have no at-speed paths. The chains cross between link_clk
-# and clk at their lockup latches and from their scan_in ports, so these
-# paths keep the crossings' bound of one core period and lose only their
-# hold check. The chains are stitched in the layout, so the netlist of
+# and clk at their lockup latches, so these paths keep the crossings' bound
+# of one core period and lose only their hold check. The chains are stitched in the layout, so the netlist of
 # synthesis has no scan data pin yet.
 # The scan select proof (make scan-select-proof) shows from every scan
 # cell's Liberty function that SI is ignored while SE is 0.

@@ -12,3 +12,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] tap.sdc]
+
+# With scan_en free this mode also times the capture pulses at 10 ns. In
+# capture each of clk and link_clk is pulsed on its own (specification,
+# Clocks, resets and modes), so the functional crossings between them keep the
+# bounds and hold exceptions of the other modes. The chains cross between
+# the two only at lockup latches, which these exceptions do not name.
+source [file join [file dirname [info script]] ingress.sdc]
