@@ -6,37 +6,54 @@ SIGNOFF_OUT := $(BUILD)/ci
 # Levels whose bench passes, so their mutants run too
 MUTANT_LEVELS := conv_partition razorbill
 
-.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-checks
+# Sign-off groups that judge a routed layout in CI: an illegal macro, an
+# unconnected supply, an open, short or router violation, an unconstrained
+# endpoint, an exception that matches nothing, and negative slack that
+# signoff/pending does not list each fail the run. DRC, LVS, power, drop and
+# the netlist simulations are left to the whole sign-off run.
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,slack,constrained,exceptions,clocks,electrical
 
-ci: ci-bench ci-mutants ci-flow ci-early ci-checks
+.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-checks ci-layout
+
+ci: ci-bench ci-mutants ci-flow ci-early ci-layout ci-checks
 	@echo "ci: every step passed"
 
-# Lock, design and bench of each level
+# Lock, design, bench and coverage of each level
 ci-bench:
 	@for level in $(SIGNOFF_LEVELS); do \
-	  echo "ci: sign-off lock, design and bench of $$level"; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench; \
+	  echo "ci: sign-off lock, design, bench and coverage of $$level"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
 
 ci-mutants:
 	@for level in $(MUTANT_LEVELS); do \
 	  echo "ci: sign-off mutants of $$level"; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) --only mutants --out $(SIGNOFF_OUT)/$$level.mutants; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --only mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
 	done
 
-# The flow at full size, as far as it goes
+# The flow at full size through detailed routing, fill, the final views and
+# GDS, the partition first. A stage refuses the next on overflow, a router
+# violation or slack far from met.
 ci-flow:
-	@echo "ci: flow of $(LEVELS) through placement"
-	@$(MAKE) --no-print-directory $(addsuffix -place,$(LEVELS)) $(addsuffix -timing,$(LEVELS)) $(addsuffix -vtmix,$(LEVELS))
+	@echo "ci: flow of $(LEVELS) through detailed routing"
+	@$(MAKE) --no-print-directory $(addsuffix -final,$(LEVELS)) $(addsuffix -timing,$(LEVELS)) $(addsuffix -vtmix,$(LEVELS))
+
+# The routed layouts of each level, by the sign-off groups above
+ci-layout: ci-flow
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "ci: sign-off $(CI_LAYOUT_CHECKS) of $$level on $(BUILD)/$$level/final.def"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/$$level.layout || exit 1; \
+	done
 
 # Constraints and taps of each placed design
 ci-early: ci-flow
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "ci: early sign-off of $$level on $(BUILD)/$$level/6_place.def"; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) --early $(BUILD)/$$level/6_place.def --out $(SIGNOFF_OUT)/$$level.early; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) --early $(BUILD)/$$level/6_place.def --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
-# Floorplan and scan targets, the checks' own bad inputs, and the four-state run
+# Floorplan and scan targets, the shift through every chain and eqcheck on
+# the final netlists, the checks' own bad inputs, and the four-state run
 ci-checks: ci-flow
 	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof
 

@@ -1,4 +1,7 @@
-# Scan checks of the placed levels
+# Scan checks of the levels' final layouts, or of another stage's with
+# SCAN_STAGE=6_place, as before routing
+
+SCAN_STAGE ?= final
 
 SCAN_KIT := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODELS := $(sort $(wildcard tb/models/*.sv))
@@ -8,11 +11,11 @@ SCAN_SOURCES := tests/scan/netlist.py tests/scan/cell_models.py tests/scan/trace
 # Hardened blocks whose netlists the top links in for every instance
 razorbill_SCAN_BLOCKS := conv_partition
 
-# Netlist of a placed level
-$(BUILD)/%/scan/netlist.v: $(BUILD)/%/6_place.odb tests/scan/write_netlist.tcl $(session)
-	@echo "[$*] scan netlist: started"
+# Netlist of a level's stage
+$(BUILD)/%/scan/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl $(session)
+	@echo "[$*] scan netlist: $(SCAN_STAGE) started"
 	@mkdir -p $(dir $@) $(BUILD)/$*/logs
-	@$(level_env) NETLIST=$@ $(call run_layout,tests/scan/write_netlist.tcl,$(BUILD)/$*/logs/scan_netlist.log)
+	@$(level_env) SCAN_STAGE=$(SCAN_STAGE) NETLIST=$@ $(call run_layout,tests/scan/write_netlist.tcl,$(BUILD)/$*/logs/scan_netlist.log)
 	@echo "[$*] scan netlist: $@"
 
 # Cell models, the trace of every chain against the chain files, and the

@@ -1,4 +1,7 @@
-# Picture of the routed partition
+# Picture of a routed level, at IMAGE_RESOLUTION um a pixel (0.1 unless
+# given)
+
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
 
 foreach file $::env(LEF) {
   read_lef $file
@@ -14,4 +17,4 @@ set view {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 }
-gui::show "$view; save_image -resolution 0.1 $::env(IMAGE)" false
+gui::show "$view; save_image -resolution $resolution $::env(IMAGE)" false

@@ -1,7 +1,7 @@
-# Netlist of a placed level
+# Netlist of a level's layout stage (SCAN_STAGE)
 
 source flow/common/session.tcl
-open_stage 6_place
+open_stage $::env(SCAN_STAGE)
 
 # Leave out the taps and fillers, which have no function
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
