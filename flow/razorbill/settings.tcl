@@ -11,8 +11,13 @@ set edge_um 10.8
 # south-west partition sits off the corner
 set strip_um 51.3
 
-# Spine between the rows, for the top's logic and its 16 memories
-set spine_um 110.16
+# Spine between the rows, for the top's logic and its 16 memories. The
+# memories stand 84 um tall in its middle, and every wire from a partition's
+# ports runs along the band between them and that partition's pin edge.
+# With a spine of 110.16 um the band was 11.6 um on the north side, and
+# global route overflowed there on 600 edges; 131.22 um gives each band
+# about 23 um.
+set spine_um 131.22
 
 # Keep-out at the south-west corner for the process monitor and thermal
 # sensor: no cells, and no wires or pins on M1 to M4
