@@ -53,6 +53,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Keep it through every later repair, which would otherwise remove it as
+  # a buffer that timing does not need
+  $buffer setDoNotTouch true
   incr buffered
 }
 global_connect
