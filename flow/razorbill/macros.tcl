@@ -152,7 +152,7 @@ proc place_group {x columns} {
       set y [expr {[$box yMax] / double($::dbu)}]
     }
     set east [expr {[$box xMax] / double($::dbu)}]
-    set x [expr {$orientation eq "MY" ? $east + $::memory_channel_um : $east}]
+    set x [expr {$east + ($orientation eq "MY" ? $::memory_channel_um : $::memory_back_gap_um)}]
   }
   return $x
 }

@@ -37,6 +37,12 @@ set memory_channel_um 18.9
 # Space between memory groups
 set memory_group_gap_um 5.4
 
+# Least space between memories that stand back to back. Snapped to the site
+# and track grids, abutted columns ended 0.01 to 0.02 um apart, closer than
+# the spacing of M1 to M4 between their obstructions, and the router
+# counted ten violations there.
+set memory_back_gap_um 0.216
+
 # Column at the spine center, between the voxel and rulebook banks, kept
 # free of memories for the clock trunk and the gather
 set clock_column_um 16.2
