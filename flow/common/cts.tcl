@@ -47,6 +47,12 @@ foreach bterm [$block getBTerms] {
     set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
+    # The net on the port keeps the port's name, as a netlist names it, so
+    # that parasitics written by net name read back onto the same wire
+    set name [$net getName]
+    $inner rename port_net_swap
+    $net rename port_net_$buffered
+    $inner rename $name
   }
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
