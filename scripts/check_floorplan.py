@@ -126,6 +126,13 @@ class Design:
             index = 1
             while index < len(words):
                 word = words[index]
+                if word == "RECT" and index + 6 < len(words) and points:
+                    # A patch, as four offsets from the last point
+                    dx0, dy0, dx1, dy1 = (int(v) / self.dbu for v in words[index + 2:index + 6])
+                    px, py = points[-1]
+                    found.append((layer, (px + dx0, py + dy0, px + dx1, py + dy1)))
+                    index += 7
+                    continue
                 if word == "(":
                     x, y = words[index + 1], words[index + 2]
                     last = points[-1] if points else (0.0, 0.0)
