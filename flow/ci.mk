@@ -55,7 +55,8 @@ ci-early: ci-flow
 # Floorplan and scan targets, the shift through every chain and eqcheck on
 # the final netlists, the checks' own bad inputs, and the four-state run
 ci-checks: ci-flow
-	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof
+	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -final-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof \
+	  sdc-cases razorbill-bumps-check bumps-cases $(addsuffix -handoff,$(LEVELS))
 
 .PHONY: vtmix-cases fourstate
 vtmix-cases:

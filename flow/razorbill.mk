@@ -61,6 +61,14 @@ conv_partition_CHECK ?= --level partition --utilization 62 --tolerance 4 --aspec
 	  --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(if $($*_CHECK),,$(error no $*_CHECK for the floorplan check of $*))
 
+# The same checks on the routed layout, whose wires the keep-out check
+# then reads too
+%-final-check: $(BUILD)/%/final.odb scripts/check_floorplan.py
+	@echo "[$*] layout check: $(BUILD)/$*/final.def"
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD)/$*/final.def $($*_CHECK) --chains $($*_CHAINS) \
+	  --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(if $($*_CHECK),,$(error no $*_CHECK for the layout check of $*))
+
 # The check must fail on every bad floorplan in tests/cases/floorplan, with
 # the line that its .expect file names
 .PHONY: floorplan-cases
@@ -77,11 +85,21 @@ floorplan-cases: scripts/check_floorplan.py
 	  echo "floorplan case: $$case failed as expected"; \
 	done
 
-# Bump positions of the placed top as sign-off's [power] sources
+# Bump positions of the placed top as sign-off's [power] sources, written
+# to signoff/razorbill.bumps.toml, which the top's configuration includes.
+# The check fails when the committed file differs from what the die gives.
 razorbill_BUMP_PITCH := $(shell sed -n 's/^set bump_pitch_um //p' flow/razorbill/settings.tcl)
-.PHONY: razorbill-bumps
+razorbill_BUMPS := signoff/razorbill.bumps.toml
+.PHONY: razorbill-bumps razorbill-bumps-check
 razorbill-bumps: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
-	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml
+	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml > $(razorbill_BUMPS)
+	@echo "bumps: $(razorbill_BUMPS)"
+
+razorbill-bumps-check: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
+	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml > $(BUILD)/razorbill/bumps.toml
+	@cmp -s $(BUILD)/razorbill/bumps.toml $(razorbill_BUMPS) || \
+	  { echo "bumps: $(razorbill_BUMPS) is not what the placed top's die gives; run make razorbill-bumps"; exit 1; }
+	@echo "bumps: $(razorbill_BUMPS) matches the placed top's die"
 
 # Flat timing across the hierarchy: the top's and the partition's final
 # netlists and parasitics linked into one design, in every mode at the slow
@@ -100,7 +118,7 @@ $(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD
 	    LIBERTY="$$liberty" LEF="$(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	    $(call run_layout,flow/razorbill/flat_timing.tcl,$(BUILD)/razorbill/logs/flat_$$run.log) || exit 1; \
 	done
-	@{ echo "flat timing, ps: mode, corner, setup, its total negative slack, hold, its total"; \
+	@{ echo "flat timing, ps: mode, corner, setup, its total negative slack, hold, its total, drivers without parasitics"; \
 	  cat $(foreach run,$(razorbill_FLAT),$(BUILD)/razorbill/reports/flat_$(run).txt); } > $@.part
 	@cat $@.part
 	@awk 'NR > 1 && ($$3 < 0 || $$5 < 0) { bad = 1 } END { exit bad }' $@.part || { echo "flat timing: negative slack"; exit 1; }
@@ -108,3 +126,12 @@ $(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD
 
 .PHONY: razorbill-flat-timing
 razorbill-flat-timing: $(BUILD)/razorbill/reports/flat_timing.txt
+
+# The bump check must fail on the feed points of another die
+.PHONY: bumps-cases
+bumps-cases:
+	@echo "bumps case: tests/cases/bumps/stale_die.toml must fail"
+	@if $(MAKE) --no-print-directory razorbill-bumps-check razorbill_BUMPS=tests/cases/bumps/stale_die.toml > $(BUILD)/bumps_case.log 2>&1; then \
+	  cat $(BUILD)/bumps_case.log; echo "bumps case: passed the check"; exit 1; fi
+	@grep -q "is not what the placed top's die gives" $(BUILD)/bumps_case.log || { cat $(BUILD)/bumps_case.log; exit 1; }
+	@echo "bumps case: failed as expected"

@@ -1,5 +1,6 @@
 # Razorbill-SCE top level
-include = "signoff/razorbill.limits.toml"
+# The bump feed points come from a generated file of their own
+include = ["signoff/razorbill.limits.toml", "signoff/razorbill.bumps.toml"]
 design = "designs/razorbill.json"
 
 [vars]
@@ -40,6 +41,17 @@ name = "conv_partition"
 lef = "$build/conv_partition/views/conv_partition.lef"
 gds = "$build/conv_partition/final.gds"
 lib = { slow = "$build/conv_partition/views/conv_partition_ss.lib", typical = "$build/conv_partition/views/conv_partition_tt.lib", fast = "$build/conv_partition/views/conv_partition_ff.lib" }
+
+# Power on the densest workload, every lane busy while ingest runs at full
+# rate, with each memory at the specification's power of an active one
+# (2.0 mW for a 256x128, 0.7 mW for a 256x32). All count as active, as in
+# a memory test, so that the drop bounds both the workload and the memory
+# test activity. Each partition counts its own run's power. The supply is
+# fed at the bumps (signoff/razorbill.bumps.toml).
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram7_256x32 = 0.7
 
 # Clock-domain crossings
 [[crossing]]
