@@ -56,7 +56,7 @@ ci-early: ci-flow
 # the final netlists, the checks' own bad inputs, and the four-state run
 ci-checks: ci-flow
 	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -final-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof \
-	  sdc-cases razorbill-bumps-check bumps-cases $(addsuffix -handoff,$(LEVELS))
+	  sdc-cases razorbill-bumps-check bumps-cases razorbill-flat-timing $(addsuffix -handoff,$(LEVELS))
 
 .PHONY: vtmix-cases fourstate
 vtmix-cases:
