@@ -34,9 +34,11 @@ razorbill_ROUTING := M2-M7
 # the reset synchronizers, and the first stage of every synchronizer
 razorbill_SCAN_SKIP := u_tap.* u_*_reset.sync_q* *_sync.stage_q*[[]0*
 
-# The partition, read by its LEF and its timing view of each corner
+# The partition, read by its LEF and its timing view of each corner, and
+# merged into the top's GDS
 razorbill_BLOCKS := conv_partition
 razorbill_PARTITION := $(BUILD)/conv_partition/$(BLOCK_VIEWS)
+$(BUILD)/razorbill/final.gds: $(BUILD)/conv_partition/final.gds
 
 # The top's chains each hold registers of both clocks, which the shared
 # stitch does not balance, so the top stitches with its own script

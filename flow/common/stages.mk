@@ -276,11 +276,12 @@ $(BUILD)/%/views/done: $(BUILD)/%/final.odb flow/common/view.tcl $(backend_scrip
 # GDS of the final layout with the cells' and the blocks' own merged in by
 # KLayout. The technology file finds its LEF from the DEF's folder, without
 # which the GDS would lose its vias. Macros without a layout stay black
-# boxes.
+# boxes. A level names its blocks' GDS as prerequisites in its own
+# makefile, because make uses a pattern rule only once in a chain.
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 block_gds = $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/final.gds)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$(block_gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 	@echo "[$*] gds: started"
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
