@@ -356,13 +356,19 @@ and the output FIFO at the east end.
 
 Partition 0 is placed as drawn, partition 1 mirrored about the y axis, 2
 about the x axis and 3 rotated by 180 degrees, so every port cluster faces
-the spine and the die center. Inside the partition the 8 feature macros
-sit along the port edge, because the gather round trip crosses them, and
-the 4 weight macros sit at the far edge in the middle of their lane groups.
-The partition is a 1.5:1 rectangle at 62% utilization (standard cells, taps
+the spine and the die center. Inside the partition all 12 macros stand
+upright in one row above a strip of port rows along the port edge, in six
+pairs whose pin edges face each other across a channel for their wrappers:
+the 8 feature macros in the west part, because the gather round trip
+crosses them, and the 4 weight macros in the east part, over the port
+cluster and under their lane groups. A macro turned on its side would put
+its M4 pins along the M4 tracks, where the router cannot reach them. The
+partition is a 1.5:1 rectangle at 62% utilization (standard cells, taps
 and macros over the core), sized from the cell count of the placed design
-with the hold buffers that the macro inputs need. The sizes that the flow
-uses, and how they were derived, are in the run records.
+with the hold buffers that the macro inputs need, and frozen with the RTL.
+The spine is 131.22 um tall, so that each band between its 84 um macros
+and a partition's pin edge is about 23 um. The sizes that the flow uses,
+and how they were derived, are in the run records.
 
 Layers and power
 ----------------
