@@ -53,6 +53,15 @@ workload = "test=workload"
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_256x32 = 0.7
 
+# The scan inputs keep the shift mode's budget in the other modes too, as
+# the constraints give it. Those feeding the partitions' chains meet no
+# timing check there, since the partition's views carry no scan arcs, so
+# the budget has to be stated rather than read off a path.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture", "mbist"]
+input_pct = [0.0, 40.0]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
