@@ -5,8 +5,9 @@
 # register, and back, is timed through the partition's own cells and wires
 # rather than through its timing view. The top's parasitics are read for the
 # top, and the partition's for each of its four copies. The constraints are
-# the top's, with the partition's own case analysis of the memory test mode
-# applied to each copy.
+# the top's, with the partition's own exceptions applied to each copy: the
+# scan ports' false paths outside shift and the case analysis of the memory
+# test mode.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -45,6 +46,13 @@ report_parasitic_annotation -report_unannotated > $reports/flat_${mode}_${corner
 # Constraints of the mode, with the built trees
 set ::clock_tree_built 1
 read_sdc constraints/razorbill/$mode.sdc
+if {$mode ne "shift"} {
+  # The partition's own constraints outside shift: its scan ports have no
+  # at-speed paths, since the tester drives and strobes them only while
+  # shifting at 10 ns
+  set_false_path -through [get_pins [lmap copy $copies {string cat $copy "/scan_in*"}]]
+  set_false_path -through [get_pins [lmap copy $copies {string cat $copy "/scan_out*"}]]
+}
 if {$mode eq "mbist"} {
   # The partition's memory test select, as its own mbist constraints hold it
   set pins [get_pins -quiet [lmap copy $copies {string cat $copy "/u_control.command_sel_q*/QN"}]]
