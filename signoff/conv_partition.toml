@@ -4,6 +4,9 @@ design = "designs/conv_partition.json"
 
 [vars]
 build = "build"
+# The run whose activity gives power and drop: the densest convolution run,
+# or with -D power_run=... another, such as the memory test
+power_run = "test=conv,seed=1"
 
 [files]
 synth = "$build/conv_partition/1_synth.v"
@@ -58,7 +61,7 @@ load_ff = 8.0
 # twelve count as active, as in a memory test, so that the drop bounds both
 # the workload and the memory test activity.
 [power]
-workload = "test=conv,seed=1"
+workload = "$power_run"
 macro_mw.fakeram_256x128 = 2.0
 
 # Outside shift, scan_in has no at-speed path (its false path makes it an

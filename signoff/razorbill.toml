@@ -5,6 +5,9 @@ design = "designs/razorbill.json"
 
 [vars]
 build = "build"
+# The run whose activity gives power and drop: the densest workload, or
+# with -D power_run=... another, such as the memory test
+power_run = "test=workload"
 
 [files]
 synth = "$build/razorbill/1_synth.v"
@@ -49,7 +52,7 @@ lib = { slow = "$build/conv_partition/views/conv_partition_ss.lib", typical = "$
 # test activity. Each partition counts its own run's power. The supply is
 # fed at the bumps (signoff/razorbill.bumps.toml).
 [power]
-workload = "test=workload"
+workload = "$power_run"
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_256x32 = 0.7
 
@@ -121,9 +124,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a top chain passes from link_clk to clk"
 
 [[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[7]", "m_axis_tdata[15]", "m_axis_tdata[23]", "m_axis_tdata[31]", "m_axis_tdata[39]", "m_axis_tdata[47]", "m_axis_tdata[55]", "m_axis_tdata[63]", "m_axis_tdata[71]", "m_axis_tdata[79]", "m_axis_tdata[87]", "m_axis_tdata[95]", "m_axis_tdata[103]", "m_axis_tdata[111]", "m_axis_tdata[119]", "m_axis_tdata[127]"]
-reason = "output channels lie in 0 to 127, so bit 7 of every byte is 0"
+what = "unread_input"
+names = ["ev_data[56]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]"]
+reason = "reserved bits of every beat kind, which the interface says are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }
