@@ -77,10 +77,12 @@ module feature_store
       .bist_fail    (bist_fail[m])
     );
 
-    // Check for one functional access per macro
+    // Check for one functional access per macro. A simulator that starts its
+    // registers at random may see a clock edge at time 0, before reset has
+    // acted, so the check starts after it.
     always_ff @(posedge clk) begin
       if (rst_n && !bist_sel)
-        assert ($onehot0({gather_hit[m], result_hit[m], copy_hit[m]}));
+        assert ($time == 0 || $onehot0({gather_hit[m], result_hit[m], copy_hit[m]}));
     end
   end
 

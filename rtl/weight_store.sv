@@ -98,10 +98,12 @@ module weight_store
 
     assign weight[i] = weight_q;
 
-    // Check that no weight write meets a read
+    // Check that no weight write meets a read. A simulator that starts its
+    // registers at random may see a clock edge at time 0, before reset has
+    // acted, so the check starts after it.
     always_ff @(posedge clk) begin
       if (rst_n && !bist_sel)
-        assert (!(read_enable[i] && write_enable[i]));
+        assert ($time == 0 || !(read_enable[i] && write_enable[i]));
     end
   end
 

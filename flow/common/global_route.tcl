@@ -16,8 +16,14 @@ for {set layer $lowest} {$layer <= $highest} {incr layer} {
   set_global_routing_layer_adjustment M$layer [expr {$layer <= 3 ? 0.25 : $least_reserve}]
 }
 
-# Route, listing the gcell edges over capacity
+# Route, listing the gcell edges over capacity. The router writes the list
+# only when there is one, so an empty file stands first: a report left by
+# an earlier run would otherwise be read as this one's.
 set congestion $reports/9_global_route_congestion.rpt
+proc clear_congestion {path} {
+  close [open $path w]
+}
+clear_congestion $congestion
 global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 foreach scene $scenes {
@@ -30,6 +36,7 @@ foreach scene $scenes {
 # moved
 set setup_margin 10
 set hold_margin 10
+clear_congestion $congestion
 global_route -start_incremental
 run_hooks global_route_tree
 repair_design
