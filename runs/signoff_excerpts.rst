@@ -51,3 +51,71 @@ top.
 
    PASS  coverage     3 of 3 items passed, 67 s
    PASS  coverage     3 of 3 items passed, 71 s
+
+Partition, whole run (R08)
+--------------------------
+
+``signoff run signoff/conv_partition.toml -D build=build/p6 -j 8 --record``
+on the build of R08 (commit bfbcffc). Notes that list mutants, the crossing
+check's note for each scan input, and the DRC and LVS notes on black boxes
+are left out.
+
+.. code-block:: text
+
+   signoff 1.6d: conv_partition (block, asap7); logs in build/signoff/conv_partition
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 70 s
+           note: the design has 35797 of the 130000 cells planned
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 77 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 16
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 361 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+   PASS  bench        13 of 13 items passed, 385 s
+   PASS  coverage     3 of 3 items passed, 417 s
+   PASS  grid         7 of 7 items passed, 425 s
+   PASS  placement    4 of 4 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 515 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  parasitics   3 of 3 items passed, 899 s
+   PASS  electrical   25 of 25 items passed, 900 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        72 of 72 items passed, 904 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+   PASS  corners      17 of 17 items passed, 904 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  macros       7 of 7 items passed, 920 s
+   PASS  crossings    9 of 9 items passed, 945 s
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: static/scan_in
+   PASS  power        3 of 3 items passed, 1084 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  routing      6 of 6 items passed, 1281 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  rtl          7 of 7 items passed, 1563 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+           note: not a full proof: 1600 of 16221 compare points rest on 20000 random cycles (u_lanes.acc_q[101], u_lanes.acc_q[102], u_lanes.acc_q[103] and 1597 more)
+   PASS  gatesim      20 of 20 items passed, 1630 s
+   PASS  ir           2 of 2 items passed, 1715 s
+           note: static, with ideal supplies: VDD over its 37 pin shapes on M6; VSS over its 37 pin shapes on M6
+   PASS  drc          3 of 3 items passed, 2132 s
+           note: the deck ran on 85 of the die's 425 windows; --seed draws others
+           note: 52710 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2160 s
+   PASS  exceptions   3 of 3 items passed, 2407 s
+   PASS  clocks       20 of 20 items passed, 2407 s
+   PASS  constrained  33 of 33 items passed, 2408 s
+   PASS  sdc          38 of 38 items passed, 2410 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_pair_cycles=16 bench_mac_lanes=64 synth_cells=35961 die_area_um2=39549 core_area_um2=37816 cell_area_um2=5878.3 wire_length_um=4.381e+05 power_mw=83.168 period_ns=0.741 setup_slack_ns=0.018882 hold_slack_ns=0.009603 timed_endpoints=50760 exceptions=10 excepted_endpoints=72
+   SIGNOFF PASS conv_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -1,0 +1,71 @@
+Memory test of all 64 macros on the final netlist of the top
+==========================================================
+
+From the gate-level check (gatesim) of the sign-off run of R08, on the
+final netlist of the top at commit bfbcffc, with each partition simulated as
+its RTL (as the sign-off command simulates a hardened block). The runs of
+the bench's mbist and mbist_fault tests from random start number 1 and from
+all ones, as the simulator printed them; the lines that the sign-off command
+adds for itself (SIGNOFF ...) and blank lines are left out.
+
+run.test=mbist.seed1.log
+------------------------
+
+.. code-block:: text
+
+   mbist: seed 1, core clock 0.741 ns
+   mbist: model self-check done
+   mbist: out of reset at core cycle 421
+   mbist: every opcode's register length checked
+   mbist: memory test done between 20445 and 20607 core cycles after its start
+   FIGURE mbist_cycles 20607
+   mbist: core reset with the request left at 1
+   mbist: memory test started under back-pressure
+   mbist: test reset with tck stopped during the run
+   mbist: core reset after the run with the link still offering
+   mbist: 3985 beats taken, 281 output beats in 2 frames checked, 0 errors
+   BENCH PASS
+   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
+   - Verilator: $finish at 61us; walltime 44.683 s; speed 1.952 us/s
+   - Verilator: cpu 31.286 s on 1 threads; allocated 13 MB
+
+run.test=mbist.ones.log
+-----------------------
+
+.. code-block:: text
+
+   mbist: seed 1, core clock 0.741 ns
+   mbist: model self-check done
+   mbist: out of reset at core cycle 421
+   mbist: every opcode's register length checked
+   mbist: memory test done between 20445 and 20607 core cycles after its start
+   FIGURE mbist_cycles 20607
+   mbist: core reset with the request left at 1
+   mbist: memory test started under back-pressure
+   mbist: test reset with tck stopped during the run
+   mbist: core reset after the run with the link still offering
+   mbist: 3985 beats taken, 281 output beats in 2 frames checked, 0 errors
+   BENCH PASS
+   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
+   - Verilator: $finish at 61us; walltime 32.335 s; speed 2.104 us/s
+   - Verilator: cpu 29.026 s on 1 threads; allocated 13 MB
+
+mbist_fault, random start 1
+---------------------------
+
+.. code-block:: text
+
+   mbist_fault: seed 1, core clock 0.741 ns
+   mbist_fault: model self-check done
+   razorbill_tb.dut.u_u_partition2.u_weights.g_macro[1].u_sram.u_macro: data bit 77 reads stuck at 1
+   mbist_fault: out of reset at core cycle 421
+   mbist_fault: expecting fail bit 41 alone
+   mbist_fault: memory test done between 20419 and 20581 core cycles after its start
+   mbist_fault: 0 beats taken, 0 output beats in 0 frames checked, 0 errors
+   BENCH PASS
+   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
+   - Verilator: $finish at 18us; walltime 13.105 s; speed 2.015 us/s
+   - Verilator: cpu 8.916 s on 1 threads; allocated 12 MB
