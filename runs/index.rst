@@ -74,10 +74,47 @@ global and detailed routing.
      - 
      - 22,949 with macros
 
+   * - R06
+     - conv_partition
+     - b31d166
+     - final (GDS, views)
+     - +13.9
+     - 0
+     - +9.7
+     - 3 / 0
+     - 0
+     - 22,896.5 with macros
+   * - R07
+     - razorbill
+     - b31d166
+     - final (GDS, views)
+     - +23.5
+     - 0
+     - +10.8
+     - 3 / 0
+     - 0
+     - 178,590.8 with partitions and macros
+   * - R08
+     - both
+     - bfbcffc
+     - sign-off runs
+     - +18.9 / +59.7 (top, flow)
+     - 0
+     - +9.6 / +10.5 (top, flow)
+     - 0 / 0 (top)
+     - 0
+     - 
+
+From R06 on, slack is on extracted wires after routing, hold at FF, and
+overflow counts gcell edges over the reduced and over the full capacity.
+
 Records:
 
 - `R01: first synthesis and the lane count <r01_first_synthesis.rst>`_
 - `R02 and R03: placement of both levels <r02_placement.rst>`_
 - `R04: the CI run from a clean clone <r04_ci_clone.rst>`_
 - `R05: the partition's clock tree and global route <r05_partition_back_end.rst>`_
+- `R06: both levels routed <r06_routed_levels.rst>`_
+- `R07: the top's back end <r07_top_back_end.rst>`_
+- `R08: the sign-off runs, flat timing and the final-netlist checks <r08_signoff.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

@@ -12,80 +12,97 @@ SRAM macros; the partition `conv_partition`, hardened once and placed four
 times, holds 64 INT8 MAC lanes, its weights and its features in 12 SRAM
 macros.
 
-![Placed top level](doc/images/razorbill_placed.png)
+![Routed top level](doc/images/razorbill_routed.png)
 
-The placed top (515 x 498 um): four partitions around the spine of top
-logic and macros, and the test strip with the keep-out at the south-west
-corner.
+The routed top (515.3 x 519.5 um, run R06/R07): four partitions around the
+spine of top logic and memories, the scan chains and the core clock rising
+on M7 through the south partitions, and the test strip with the keep-out at
+the south-west corner.
 
 ## Status
 
-The design is **not signed off**. RTL, testbenches, constraints and the
-flow through placement are in place at both levels and pass CI; the clock
-tree, routing, GDS, the hand-off views and the full sign-off run are open.
-The placed figures below come from the CI run R04 at commit `fc1409c` (the
-same figures as runs R02 and R03, see [runs](runs/index.rst)); the bench
-figures come from the sign-off command's bench check at commit `c13c741`.
+The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
+(R08). The top is **not signed off yet**: its whole sign-off run had passed 13 checks (lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement and crossings) and was still in its DRC, power, drop, routing and timing checks when these figures were written, so its verdict is open. Both levels
+are routed with no router violation, their GDS and hand-off views are
+built from one make command, flat timing across the hierarchy has no
+negative slack, and the RTL is frozen.
+
+The layout and sign-off figures below come from run R08 in
+[runs](runs/index.rst): `make THREADS=8 razorbill-final` at commit
+`bfbcffc`, and the sign-off runs, flat timing and final-netlist checks on
+that build. Runs R06 and R07 tell how the layout got there. The bench
+figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed setup slack, every mode | within -37 ps at placement | partition +31.6 ps, top +57.2 ps | R04 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off); top +59.7 ps (flow, on extracted wires) | R08 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off); top +10.5 ps (flow, on extracted wires) | R08 |
+| Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R08 |
+| Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off), top 17.1 ps (flow) | R08 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
 | Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 | bench `workload`, partition bench |
-| Memory test of 64 macros | under 30,000 core cycles | 20,607 | bench `mbist` |
-| SLVT share of cells | at most 35% at each level | partition 24.9%, top 18.3% | R04 |
-| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops | R04 |
-| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops | R04, scan shift check |
-| Partition utilization | 62% | 59.7% at placement, before the tree and hold buffers | R04 |
-| Keep-out, pin sides, channels, layers | as specified | all pass the floorplan check | R04 |
-| Static IR drop | 0.8% partition, 1.6% top | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and coverage pass; early sign-off passes; the rest not run | CI |
+| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the top's final netlist (partitions as RTL) and the partition's on its final netlist | bench `mbist`, R08, [log](runs/bist_final_netlist.rst) |
+| SLVT share of cells | at most 35% at each level | partition 23.8%, top 33.6% of the final cells (scripts/vt_mix.py on final.def) | R08 |
+| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops, 24 lockup latches | R08, scan shift check |
+| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops, 8 lockup latches | R08, scan shift check |
+| Partition outline | 1.5:1 at 62% utilization | 242.514 x 163.080 um die, 1.487:1, 60.5% | R08 |
+| Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.4% | R08 |
+| Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08 |
+| Router violations | none | 0 at both levels | R08 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run; top not yet reported | R08 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open: 13 checks passed, the rest not yet reported | R08 |
+
+**RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
+of R08 read. The partition's die is 242.514 x 163.080 um with its core at
+238.194 x 158.760 um (60.5% utilization by cells, taps and macros); the
+top's die is 515.268 x 519.480 um with its core at 513.108 x 517.320 um
+(67.4%). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Closed:
 
-- Both levels at full size (35,719 partition cells at 64 lanes, 18,455 of
-  the top's own), synthesized, floorplanned, scan-swapped, stitched and
-  placed, with every mode's placed timing inside the target.
-- The testbench (6 runs) and the partition testbench (10 runs) pass in the
-  sign-off command's bench check, and both catch its mutants above its bars
-  (27 of 30 at the top). Coverage passes at both levels. The survivors that
-  no port can show are listed with their reasons in `tb/survivors.txt`.
-- The synthesized and placed netlists of both levels are proved equal to
-  the RTL, and the scan shift simulation flushes every chain of both placed
+- Both levels are synthesized, placed, clock-tree built, routed with no
+  router violation, filled and written as GDS, LEF, a Liberty view per
+  corner, netlist and SPEF (`make handoff`), from one make command.
+- The testbench (6 runs) and the partition testbench (10 runs) pass, and
+  both catch the sign-off command's mutants above its bars. Coverage passes
+  at both levels. The survivors that no port can show are listed with their
+  reasons in `tb/survivors.txt`.
+- The synthesized and final netlists of both levels are proved equal to the
+  RTL, and the scan shift simulation flushes all 56 chains of the final
   netlists.
-- The four-state reset check, the floorplan check, the Vt mix check, the
-  scan checks, the equivalence check and the scan select proof pass, and
-  each fails on its own bad input.
+- Flat timing across the hierarchy, in every mode at SS and FF, has no
+  negative slack.
+- The floorplan and layout checks, the Vt mix check, the four-state reset
+  check, the scan checks, the equivalence check, the scan select proof, the
+  bump feed point check and the SDC inlining pass, and each fails on its own
+  bad input.
 - The scan and TAP description is generated in
   [doc/scan_description.rst](doc/scan_description.rst).
 
 Open:
 
-- Clock tree, routing, extraction, GDS and the hand-off views. The stages
-  exist, and on the partition the tree and the repair after it meet setup
-  (+12.1 ps at SS) and hold (+11.4 ps at FF) in every mode (R05). Its
-  global route overflows by one track on 68 edges, and the four weight
-  macros, which the floorplan lays on their side, have no pin access for
-  the router, so the partition's macro placement must change before it can
-  route. A trial with all twelve macros upright in one row above the port
-  strip brought global route to 4 edges over, and has not routed yet. The
-  top has no back end run yet.
-- The full sign-off run at each level, and its figures (slack with
-  parasitics, IR drop, DRC and LVS), flat timing across the hierarchy,
-  gate-level runs of the bench, and the memory test on the final netlists.
+- The top's whole sign-off run (R08). It had passed 13 checks and was still running DRC, LVS, power, drop, routing, macros and the timing checks when this was written; its verdict, the top's drop (limit 1.6%) and its sign-off slack are open. No pending row is written for a check that has not failed.
+- No simulation runs the top's and the partitions' final netlists together:
+  the sign-off command simulates each partition inside the top as its RTL,
+  and the partition's final netlist runs its own bench's memory test. A try
+  with the scan check's cell models stopped on the bench's edge checks.
+- The partition's timing views carry no scan arcs (they are written from
+  its functional constraints), so the top's sign-off does not time the
+  shift paths into and out of the partitions. Flat timing does, and passes.
 - RAM-sequential test patterns for the logic around the macros: the
-  wrappers keep macro contents through scan shift, but no pattern
-  generator is available here.
-- `MAC_LANES` is 64 because its partition (35,719 cells) comes nearer the
-  planned 65,000 than 32 lanes (30,809 cells); both are far below the plan.
+  wrappers keep macro contents through scan shift, but no pattern generator
+  is available here.
+- `MAC_LANES` is 64 because its partition (35,961 cells) comes nearer the
+  planned 65,000 than 32 lanes; both are far below the plan.
 - The top bench takes about 40 s of simulation for its six runs, at the
   edge of its budget.
 
-![Placed partition](doc/images/conv_partition_placed.png)
+![Routed partition](doc/images/conv_partition_routed.png)
 
-The placed partition (242.5 x 163.1 um): the feature macros in pairs along
-the port edge (south), the weight macros lying at the far edge, and the
-port cluster at the east end of the south edge.
+The routed partition (242.5 x 163.1 um): all twelve macros upright in one
+row of six facing pairs above the port strip along the south edge, the
+logic above them, and the port cluster at the east end of the south edge.
 
 ## Layout of the repository
 
@@ -112,11 +129,15 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench and mutants at both levels, the flow through placement at full size, early sign-off on each placed design, and the project's own checks (floorplan, Vt mix, four-state reset, scan shift, equivalence, scan select proof), each also on its bad input |
-| `make conv_partition-place`, `make razorbill-place` | The flow of one level through placement (the top builds the partition first) |
-| `make LEVEL-timing` | Placed timing in every mode |
-| `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level |
+| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on each routed level; early sign-off on each placed design; the layout checks, flat timing, scan shift and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
+| `make razorbill-final` | Both levels from RTL to the final layout, views and GDS (the partition first) |
+| `make LEVEL-STAGE` | One stage of one level, as [tools/README.rst](tools/README.rst) lists |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff` |
+| `make razorbill-flat-timing` | Flat timing across the hierarchy, every mode at SS and FF |
+| `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level's final netlist |
+| `make razorbill-bumps` | The bump feed points for sign-off, `signoff/razorbill.bumps.toml` |
 | `make scan-description`, `make doc-images` | The generated scan description and the pictures in `doc/` |
+| `signoff run signoff/LEVEL.toml` | The whole sign-off run of a level, the partition first |
 
 `THREADS` (default 4) sets the thread count of every tool run; results
 repeat exactly at a fixed count.
