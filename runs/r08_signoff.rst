@@ -130,7 +130,7 @@ at FF in every mode on extracted wires, clock insertion 405.0 ps at SS
 with 25.3 ps of skew, port registers within 17.1 ps of their clock's mean
 arrival, 33.6% SLVT.
 
-When this record was written, 64 minutes into the run, it had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement and crossings, and was still running DRC, LVS, power, drop, routing, macros and the timing checks. Its verdict is open, and no pending row is written for a check that has not failed.
+When this record was written, 90 minutes into the run, it had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, crossings and lvs, and was still running DRC, power, drop, routing, macros and the timing checks. Its verdict is open, and no pending row is written for a check that has not failed.
 
 The memory test runs of the bench on the top's final netlist, from the
 gate-level check of this run, are in `the memory test log
