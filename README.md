@@ -129,7 +129,7 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on each routed level; early sign-off on each placed design; the layout checks, flat timing, scan shift and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
+| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition (at the top they take longer than CI allows, so the top's routed layout is judged by the flow's own refusals, the layout check and flat timing); early sign-off on each placed design; the layout checks, flat timing, scan shift and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
 | `make razorbill-final` | Both levels from RTL to the final layout, views and GDS (the partition first) |
 | `make LEVEL-STAGE` | One stage of one level, as [tools/README.rst](tools/README.rst) lists |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff` |
