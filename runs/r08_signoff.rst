@@ -130,7 +130,25 @@ at FF in every mode on extracted wires, clock insertion 405.0 ps at SS
 with 25.3 ps of skew, port registers within 17.1 ps of their clock's mean
 arrival, 33.6% SLVT.
 
-When this record was written, 90 minutes into the run, it had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, crossings and lvs, and was still running DRC, power, drop, routing, macros and the timing checks. Its verdict is open, and no pending row is written for a check that has not failed.
+When this record was written, 2 h 45 min into the run, it had passed lock,
+size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants,
+grid, placement, crossings, lvs, power, parasitics, electrical, slack (84
+items), corners, drc (on 541 of 2,704 windows), macros, clocks,
+constrained, exceptions and sdc. Its drop check (ir) stopped with an
+error: the first feed point of each net, M9 (26.134, 28.74) for VDD and
+(78.734, 28.74) for VSS, lies on no wire of that net. Reading the final
+DEF shows why: the drawn M9 grid has 30 VDD straps and 10 VSS straps
+(M8: 930 VDD segments, 110 VSS), not three straps of each net under every
+bump column as the grid script intends, and the straps are centred half a
+strap width west of where the feed point script puts them. The top's drop
+is therefore not measured; ``signoff/pending`` lists it. Routing, levels,
+goals and record had not reported. The sdc check's note names the hold
+false paths on the scan data pins (inside one clock) as needing the
+project's proof; the scan select proof (``make scan-select-proof``) is it.
+
+In CI, the same layout groups on the top took 37 minutes to the grid check
+and 85 to the timing checks in a clean clone run beside these runs, and
+routing had not ended, so CI now runs them on the partition only.
 
 The memory test runs of the bench on the top's final netlist, from the
 gate-level check of this run, are in `the memory test log

@@ -22,7 +22,7 @@ the south-west corner.
 ## Status
 
 The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
-(R08). The top is **not signed off yet**: its whole sign-off run had passed 14 checks (lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, crossings and lvs) and was still in its DRC, power, drop, routing and timing checks when these figures were written, so its verdict is open. Both levels
+(R08). The top is **not signed off yet**: its whole sign-off run passed 25 checks (lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, crossings, lvs, power, parasitics, electrical, slack, corners, drc, macros, clocks, constrained, exceptions and sdc), but its drop check (ir) stopped because the feed points lie on no supply wire, and routing, levels, goals and record had not reported when these figures were written. The drop is listed in `signoff/pending`. Both levels
 are routed with no router violation, their GDS and hand-off views are
 built from one make command, flat timing across the hierarchy has no
 negative slack, and the RTL is frozen.
@@ -49,8 +49,8 @@ figures come from the sign-off command's bench check.
 | Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.4% | R08 |
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08 |
 | Router violations | none | 0 at both levels | R08 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run; top not yet reported | R08 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open: 14 checks passed, the rest not yet reported | R08 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run; top not measured (sign-off's drop check stopped on the feed points; `signoff/pending`) | R08 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open: 25 checks passed, ir stopped, routing, levels, goals and record not yet reported | R08 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
@@ -82,7 +82,14 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run (R08). It had passed 14 checks and was still running DRC, power, drop, routing, macros and the timing checks when this was written; its verdict, the top's drop (limit 1.6%) and its sign-off slack are open. No pending row is written for a check that has not failed.
+- The top's whole sign-off run (R08) passed 25 checks, slack, clocks,
+  electrical, DRC and LVS among them, but its drop check stopped: the first
+  feed point of each net lies on no wire of that net. The drawn M9 grid has
+  30 VDD straps and 10 VSS straps, not three of each net under every bump
+  column, and its straps sit half a strap width west of the feed points.
+  The grid script and the feed points must be mended and the drop run;
+  `signoff/pending` lists it. Routing, levels, goals and record had not
+  reported when this was written, so the top's verdict is open.
 - No simulation runs the top's and the partitions' final netlists together:
   the sign-off command simulates each partition inside the top as its RTL,
   and the partition's final netlist runs its own bench's memory test. A try
