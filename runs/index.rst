@@ -98,9 +98,9 @@ global and detailed routing.
      - both
      - bfbcffc
      - sign-off runs
-     - +18.9 / +59.7 (top, flow)
+     - +18.9 / +60.3
      - 0
-     - +9.6 / +10.5 (top, flow)
+     - +9.6 / +10.4
      - 0 / 0 (top)
      - 0
      - 

@@ -130,19 +130,19 @@ at FF in every mode on extracted wires, clock insertion 405.0 ps at SS
 with 25.3 ps of skew, port registers within 17.1 ps of their clock's mean
 arrival, 33.6% SLVT.
 
-When this record was written, 2 h 45 min into the run, it had passed lock,
-size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants,
-grid, placement, crossings, lvs, power, parasitics, electrical, slack (84
-items), corners, drc (on 541 of 2,704 windows), macros, clocks,
-constrained, exceptions and sdc. Its drop check (ir) stopped with an
+The run ended **SIGNOFF FAIL razorbill** after 2 h 47 min: 28 checks
+passed (among them slack with 84 items, setup +60.3 ps and hold +10.4 ps,
+clocks, electrical, routing, DRC on 541 of 2,704 windows, LVS, gatesim,
+power at 420.5 mW, and levels, which found the partition's PASS), frozen,
+antenna, rebuilt, faults and record had nothing to judge, and ir failed. Its drop check (ir) stopped with an
 error: the first feed point of each net, M9 (26.134, 28.74) for VDD and
 (78.734, 28.74) for VSS, lies on no wire of that net. Reading the final
 DEF shows why: the drawn M9 grid has 30 VDD straps and 10 VSS straps
 (M8: 930 VDD segments, 110 VSS), not three straps of each net under every
 bump column as the grid script intends, and the straps are centred half a
 strap width west of where the feed point script puts them. The top's drop
-is therefore not measured; ``signoff/pending`` lists it. Routing, levels,
-goals and record had not reported. The sdc check's note names the hold
+is therefore not measured; ``signoff/pending`` lists it, which would make
+the same run end SIGNOFF OPEN. The sdc check's note names the hold
 false paths on the scan data pins (inside one clock) as needing the
 project's proof; the scan select proof (``make scan-select-proof``) is it.
 

@@ -119,3 +119,80 @@ are left out.
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_pair_cycles=16 bench_mac_lanes=64 synth_cells=35961 die_area_um2=39549 core_area_um2=37816 cell_area_um2=5878.3 wire_length_um=4.381e+05 power_mw=83.168 period_ns=0.741 setup_slack_ns=0.018882 hold_slack_ns=0.009603 timed_endpoints=50760 exceptions=10 excepted_endpoints=72
    SIGNOFF PASS conv_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, whole run (R08)
+--------------------
+
+``signoff run signoff/razorbill.toml -D build=build/p6 -j 7 --record`` on
+the build of R08 (commit bfbcffc), before ``signoff/pending`` listed the
+drop. Notes that list mutants and the crossing check's note for each scan
+input are left out.
+
+.. code-block:: text
+
+   signoff 1.6d: razorbill (block, asap7); logs in build/signoff/razorbill
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 144 s
+           note: cells inside conv_partition are not counted
+   PASS  structure    7 of 7 items passed, 151 s
+           note: latches that are listed: 8
+           note: unread inputs that are listed: 6
+   PASS  design       14 of 14 items passed, 159 s
+   PASS  equiv        6 of 6 items passed, 277 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
+   PASS  bench        11 of 11 items passed, 281 s
+   PASS  coverage     3 of 3 items passed, 282 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 449 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
+   PASS  gatesim      12 of 12 items passed, 653 s
+   PASS  mutants      2 of 2 items passed, 1153 s
+   PASS  grid         7 of 7 items passed, 1340 s
+   PASS  placement    4 of 4 items passed, 1372 s
+   PASS  crossings    18 of 18 items passed, 1815 s
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: static/u_hash.g_bank*.u_bank.fail_q, other/rst_n, other/trst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  lvs          7 of 7 items passed, 4310 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: conv_partition
+   PASS  power        5 of 5 items passed, 7471 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each conv_partition counts with the 83.17 mW of its own run
+           note: the power of fakeram7_256x32, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   ERROR ir           0 of 2 items passed, 7477 s
+           error drop/VDD: power.sources: ['M9', 26.134, 28.74] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 78.734, 28.74] lies on no wire of VSS
+   PASS  parasitics   3 of 3 items passed, 7751 s
+   PASS  electrical   25 of 25 items passed, 7751 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        84 of 84 items passed, 7753 s
+           note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: conv_partition
+   PASS  corners      17 of 17 items passed, 7753 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  drc          3 of 3 items passed, 8211 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: the deck ran on 541 of the die's 2704 windows; --seed draws others
+           note: 238142 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  macros       15 of 15 items passed, 8772 s
+   PASS  clocks       44 of 44 items passed, 9129 s
+   PASS  constrained  33 of 33 items passed, 9130 s
+           note: timed by set_max_delay alone, with no port budget: link_rst_n, rst_n, trst_n
+   PASS  exceptions   3 of 3 items passed, 9130 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/razorbill/capture.sdc:37, constraints/razorbill/func.sdc:34, constraints/razorbill/mbist.sdc:43
+   PASS  sdc          40 of 40 items passed, 9131 s
+   PASS  routing      6 of 6 items passed, 9933 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_ingest_events_per_kcycle=1000 bench_pair_cycles=16 bench_mac_lanes=64 bench_mbist_cycles=20607 bench_config_stall_link_cycles=1190 synth_cells=18416 die_area_um2=2.6767e+05 core_area_um2=2.6544e+05 cell_area_um2=5974.5 wire_length_um=6.8424e+05 power_mw=420.5 period_ns=0.741 setup_slack_ns=0.060298 hold_slack_ns=0.010439 timed_endpoints=60104 exceptions=36 excepted_endpoints=31134 max_delays_ns=30.741 pair_cycle_lanes=1024
+   SIGNOFF FAIL razorbill (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record

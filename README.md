@@ -22,7 +22,7 @@ the south-west corner.
 ## Status
 
 The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
-(R08). The top is **not signed off yet**: its whole sign-off run passed 25 checks (lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, crossings, lvs, power, parasitics, electrical, slack, corners, drc, macros, clocks, constrained, exceptions and sdc), but its drop check (ir) stopped because the feed points lie on no supply wire, and routing, levels, goals and record had not reported when these figures were written. The drop is listed in `signoff/pending`. Both levels
+(R08). The top is **not signed off yet**: its whole sign-off run ends SIGNOFF FAIL with 28 checks passed (slack, clocks, electrical, routing, DRC, LVS, gatesim, power and levels among them) and one failed: its drop check (ir) stopped because the feed points lie on no supply wire. The drop is listed in `signoff/pending`. Both levels
 are routed with no router violation, their GDS and hand-off views are
 built from one make command, flat timing across the hierarchy has no
 negative slack, and the RTL is frozen.
@@ -35,8 +35,8 @@ figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off); top +59.7 ps (flow, on extracted wires) | R08 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off); top +10.5 ps (flow, on extracted wires) | R08 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps, top +60.3 ps (sign-off) | R08 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps, top +10.4 ps (sign-off) | R08 |
 | Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R08 |
 | Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off), top 17.1 ps (flow) | R08 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
@@ -50,7 +50,7 @@ figures come from the sign-off command's bench check.
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08 |
 | Router violations | none | 0 at both levels | R08 |
 | Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run; top not measured (sign-off's drop check stopped on the feed points; `signoff/pending`) | R08 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open: 25 checks passed, ir stopped, routing, levels, goals and record not yet reported | R08 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL: 28 passed, ir failed (listed in `signoff/pending`) | R08 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
@@ -82,14 +82,13 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run (R08) passed 25 checks, slack, clocks,
-  electrical, DRC and LVS among them, but its drop check stopped: the first
+- The top's whole sign-off run (R08) passed 28 checks, slack, clocks,
+  electrical, routing, DRC and LVS among them, but its drop check failed: the first
   feed point of each net lies on no wire of that net. The drawn M9 grid has
   30 VDD straps and 10 VSS straps, not three of each net under every bump
   column, and its straps sit half a strap width west of the feed points.
   The grid script and the feed points must be mended and the drop run;
-  `signoff/pending` lists it. Routing, levels, goals and record had not
-  reported when this was written, so the top's verdict is open.
+  `signoff/pending` lists it, so the top is not signed off.
 - No simulation runs the top's and the partitions' final netlists together:
   the sign-off command simulates each partition inside the top as its RTL,
   and the partition's final netlist runs its own bench's memory test. A try
