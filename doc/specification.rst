@@ -375,9 +375,12 @@ Layers and power
 
 Partitions route signals and their grid on M1 to M6, with their supply pins
 on M6. The top routes signals on M1 to M7 and crosses the partitions on M7
-only. The top grid has M8 and M9 straps under a bump array of 50 um pitch,
-VDD and VSS alternating over the whole outline, keep-out included, and
-stacks vias down to the partitions' M6 pins.
+only. The bump array has a 50 um pitch, with VDD and VSS alternating over
+the whole outline, keep-out included. Under it the top grid meshes M8 and
+M9 with a VDD and VSS pair every 5 um (1.5 um straps, 1.0 um apart), placed
+so that three straps of each net lie wholly under every 16 um pad. M7 pairs
+every 25 um carry the supply down to the cells' M6 straps and the
+partitions' M6 pins.
 
 The static drop limit is 3% a rail at 1.25 times the power of the densest
 workload (every lane busy while ingest runs at full rate). Drop scales with

@@ -87,9 +87,10 @@ floorplan-cases: scripts/check_floorplan.py
 	  echo "floorplan case: $$case failed as expected"; \
 	done
 
-# Bump positions of the placed top as sign-off's [power] sources, written
-# to signoff/razorbill.bumps.toml, which the top's configuration includes.
-# The check fails when the committed file differs from what the die gives.
+# Feed points of the placed top as sign-off's [power] sources: each bump on
+# the drawn M9 straps of its net under its pad, written to
+# signoff/razorbill.bumps.toml, which the top's configuration includes. The
+# check fails when the committed file differs from what the DEF gives.
 razorbill_BUMP_PITCH := $(shell sed -n 's/^set bump_pitch_um //p' flow/razorbill/settings.tcl)
 razorbill_BUMPS := signoff/razorbill.bumps.toml
 .PHONY: razorbill-bumps razorbill-bumps-check
@@ -100,8 +101,8 @@ razorbill-bumps: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
 razorbill-bumps-check: $(BUILD)/razorbill/6_place.odb scripts/bumps.py
 	@$(PYTHON) scripts/bumps.py --def $(BUILD)/razorbill/6_place.def --pitch $(razorbill_BUMP_PITCH) --toml > $(BUILD)/razorbill/bumps.toml
 	@cmp -s $(BUILD)/razorbill/bumps.toml $(razorbill_BUMPS) || \
-	  { echo "bumps: $(razorbill_BUMPS) is not what the placed top's die gives; run make razorbill-bumps"; exit 1; }
-	@echo "bumps: $(razorbill_BUMPS) matches the placed top's die"
+	  { echo "bumps: $(razorbill_BUMPS) is not what the placed top's DEF gives; run make razorbill-bumps"; exit 1; }
+	@echo "bumps: $(razorbill_BUMPS) matches the placed top's DEF"
 
 # Flat timing across the hierarchy: the top's and the partition's final
 # netlists and parasitics linked into one design, in every mode at the slow
@@ -129,11 +130,17 @@ $(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD
 .PHONY: razorbill-flat-timing
 razorbill-flat-timing: $(BUILD)/razorbill/reports/flat_timing.txt
 
-# The bump check must fail on the feed points of another die
+# The bump check must fail on the feed points of another die, and the feed
+# points on a pad with a strap missing
 .PHONY: bumps-cases
 bumps-cases:
 	@echo "bumps case: tests/cases/bumps/stale_die.toml must fail"
 	@if $(MAKE) --no-print-directory razorbill-bumps-check razorbill_BUMPS=tests/cases/bumps/stale_die.toml > $(BUILD)/bumps_case.log 2>&1; then \
 	  cat $(BUILD)/bumps_case.log; echo "bumps case: passed the check"; exit 1; fi
-	@grep -q "is not what the placed top's die gives" $(BUILD)/bumps_case.log || { cat $(BUILD)/bumps_case.log; exit 1; }
+	@grep -q "is not what the placed top's DEF gives" $(BUILD)/bumps_case.log || { cat $(BUILD)/bumps_case.log; exit 1; }
+	@echo "bumps case: failed as expected"
+	@echo "bumps case: tests/cases/bumps/missing_strap.def must fail"
+	@if $(PYTHON) scripts/bumps.py --def tests/cases/bumps/missing_strap.def --pitch $(razorbill_BUMP_PITCH) --toml \
+	  > $(BUILD)/bumps_strap_case.log 2>&1; then cat $(BUILD)/bumps_strap_case.log; echo "bumps case: passed the check"; exit 1; fi
+	@grep -q "M9 straps of its net under its pad" $(BUILD)/bumps_strap_case.log || { cat $(BUILD)/bumps_strap_case.log; exit 1; }
 	@echo "bumps case: failed as expected"

@@ -23,22 +23,41 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Add three straps of each net under every bump row (M8) and column (M9)
+# Mesh M8 and M9 with supply pairs at a tenth of the bump pitch, so that
+# three straps of each net lie under every pad. The ground strap of each pair
+# is laid first, centred on the offset, so ground sits 1.25 um past each bump
+# row or column and power 1.25 um short of it.
+set mesh_width 1.5
+set mesh_spacing 1.0
+set mesh_pitch [expr {$bump_pitch / 10.0}]
+set mesh_shift [expr {($mesh_width + $mesh_spacing) / 2}]
 set first_column [lindex $bump_columns 0]
 set first_row [lindex $bump_rows 0]
-foreach offset $bump_strap_offsets {
-  add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
-    -pitch $bump_pitch -offset [expr {$first_row + $offset - $core_bottom}]
-  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
-    -pitch $bump_pitch -offset [expr {$first_column + $offset - $core_left}]
-}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($first_row + $mesh_shift - $core_bottom, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($first_column + $mesh_shift - $core_left, $mesh_pitch)}]
 
-# Add an M7 pair every half bump pitch, the first under the middle M9 pair,
-# to reach the partitions' M6 pins and the cells' M6 straps
+# Add M7 pairs about 4.2 um apart, to carry the mesh down to the cells' M6
+# straps and the partitions' M6 pins. The drop analysis draws each
+# partition's current from the middle of its supply pins, so the pitch fits
+# a whole number of pairs between the partition columns, and a pair straddles
+# the middle of each partition.
+set partition_middles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "conv_partition"} {
+    set box [$inst getBBox]
+    lappend partition_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set partition_middles [lsort -real -unique $partition_middles]
+set column_span [expr {[lindex $partition_middles end] - [lindex $partition_middles 0]}]
 set m7_width 0.544
-set pair_step [expr {$bump_strap_width + $bump_strap_spacing}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$pair_step - $m7_width}] \
-  -pitch [expr {$bump_pitch / 2}] -offset [expr {$first_column - $pair_step / 2 - $m7_width / 2 - $core_left}]
+set m7_spacing 0.116
+set m7_pitch [expr {$column_span / round($column_span / 4.2)}]
+set m7_first [expr {[lindex $partition_middles 0] - ($m7_width + $m7_spacing) / 2 - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset [expr {fmod($m7_first, $m7_pitch)}]
 
 # Connect the layers. The cut pitches on V6 and V8 keep the via arrays to
 # the deck's spacing rules.
@@ -49,10 +68,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the memories' M4 pins to the M5 straps above them
+# Join the memories' M4 pins to M5 straps of their own, 1.08 um apart, since
+# the core's straps 5.4 um apart left the hash banks' supply 2% down
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Join the partitions' M6 pins to the M7 straps that cross them
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
