@@ -1,8 +1,8 @@
 Memory test of all 64 macros on the final netlist of the top
 ==========================================================
 
-From the gate-level check (gatesim) of the sign-off run of R08, on the
-final netlist of the top at commit bfbcffc, with each partition simulated as
+From the gate-level check (gatesim) of the sign-off run of R09, on the
+final netlist of the top at commit 808592e, with each partition simulated as
 its RTL (as the sign-off command simulates a hardened block). The runs of
 the bench's mbist and mbist_fault tests from random start number 1 and from
 all ones, as the simulator printed them; the lines that the sign-off command
@@ -27,8 +27,8 @@ run.test=mbist.seed1.log
    BENCH PASS
    - tb/razorbill_tb.sv:1765: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 61us; walltime 44.683 s; speed 1.952 us/s
-   - Verilator: cpu 31.286 s on 1 threads; allocated 13 MB
+   - Verilator: $finish at 61us; walltime 39.140 s; speed 1.713 us/s
+   - Verilator: cpu 35.652 s on 1 threads; allocated 13 MB
 
 run.test=mbist.ones.log
 -----------------------
@@ -49,8 +49,8 @@ run.test=mbist.ones.log
    BENCH PASS
    - tb/razorbill_tb.sv:1765: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 61us; walltime 32.335 s; speed 2.104 us/s
-   - Verilator: cpu 29.026 s on 1 threads; allocated 13 MB
+   - Verilator: $finish at 61us; walltime 38.225 s; speed 1.711 us/s
+   - Verilator: cpu 35.700 s on 1 threads; allocated 13 MB
 
 mbist_fault, random start 1
 ---------------------------
@@ -67,5 +67,5 @@ mbist_fault, random start 1
    BENCH PASS
    - tb/razorbill_tb.sv:1765: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 18us; walltime 13.105 s; speed 2.015 us/s
-   - Verilator: cpu 8.916 s on 1 threads; allocated 12 MB
+   - Verilator: $finish at 18us; walltime 10.661 s; speed 1.868 us/s
+   - Verilator: cpu 9.620 s on 1 threads; allocated 12 MB

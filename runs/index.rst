@@ -104,6 +104,16 @@ global and detailed routing.
      - 0 / 0 (top)
      - 0
      - 
+   * - R09
+     - razorbill
+     - 808592e
+     - sign-off run
+     - TOPSETUP
+     - 0
+     - TOPHOLD
+     - 3 / 0
+     - 0
+     - 178,416.4 with partitions and macros
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -117,4 +127,5 @@ Records:
 - `R06: both levels routed <r06_routed_levels.rst>`_
 - `R07: the top's back end <r07_top_back_end.rst>`_
 - `R08: the sign-off runs, flat timing and the final-netlist checks <r08_signoff.rst>`_
+- `R09: the top's supply grid and its drop <r09_top_grid.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

@@ -14,7 +14,7 @@ macros.
 
 ![Routed top level](doc/images/razorbill_routed.png)
 
-The routed top (515.3 x 519.5 um, run R06/R07): four partitions around the
+The routed top (515.3 x 519.5 um, run R09), signal wires only: four partitions around the
 spine of top logic and memories, the scan chains and the core clock rising
 on M7 through the south partitions, and the test strip with the keep-out at
 the south-west corner.
@@ -22,35 +22,44 @@ the south-west corner.
 ## Status
 
 The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
-(R08). The top is **not signed off yet**: its whole sign-off run ends SIGNOFF FAIL with 28 checks passed (slack, clocks, electrical, routing, DRC, LVS, gatesim, power and levels among them) and one failed: its drop check (ir) stopped because the feed points lie on no supply wire. The drop is listed in `signoff/pending`. Both levels
+(R08). The top's supply
+grid was redrawn in R09, since the drawn straps and the feed points had
+disagreed and no drop was measured in R08. Its whole sign-off run on the
+R09 build had passed 15 checks when this was written (LVS, DRC, gatesim,
+power, crossings and placement among them) and failed none. Its drop
+(ir), timing, clocks, grid, routing and macro checks were still running, so
+**the top is not signed off yet**. `signoff/pending` lists nothing. Both levels
 are routed with no router violation, their GDS and hand-off views are
 built from one make command, flat timing across the hierarchy has no
 negative slack, and the RTL is frozen.
 
-The layout and sign-off figures below come from run R08 in
-[runs](runs/index.rst): `make THREADS=8 razorbill-final` at commit
-`bfbcffc`, and the sign-off runs, flat timing and final-netlist checks on
-that build. Runs R06 and R07 tell how the layout got there. The bench
+The layout and sign-off figures below come from runs R08 and R09 in
+[runs](runs/index.rst). The partition's are from R08: `make THREADS=8
+razorbill-final` at commit `bfbcffc` and the sign-off run on that build.
+The top's are from R09: the same build with the top rebuilt from its
+floorplan at commit `808592e` (its supply grid had changed), and the
+sign-off run, flat timing and final-netlist checks on it. Runs R06 and R07
+tell how the layout got there. The bench
 figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps, top +60.3 ps (sign-off) | R08 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps, top +10.4 ps (sign-off) | R08 |
-| Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R08 |
-| Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off), top 17.1 ps (flow) | R08 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +12.0 ps (flow, R09), its sign-off figure not yet out | R08, R09 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.4 ps (flow, R09), its sign-off figure not yet out | R08, R09 |
+| Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R09 |
+| Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off, R08), top 25.7 ps (flow, R09) | R08, R09 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
 | Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 | bench `workload`, partition bench |
-| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the top's final netlist (partitions as RTL) and the partition's on its final netlist | bench `mbist`, R08, [log](runs/bist_final_netlist.rst) |
-| SLVT share of cells | at most 35% at each level | partition 23.8%, top 33.6% of the final cells (scripts/vt_mix.py on final.def) | R08 |
+| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the top's final netlist (partitions as RTL, R09) and the partition's on its final netlist (R08) | bench `mbist`, R08, R09, [log](runs/bist_final_netlist.rst) |
+| SLVT share of cells | at most 35% at each level | partition 23.8% (R08), top 28.2% (R09) of the final cells (scripts/vt_mix.py on final.def) | R08, R09 |
 | Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops, 24 lockup latches | R08, scan shift check |
-| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops, 8 lockup latches | R08, scan shift check |
+| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops, 8 lockup latches | R09, scan shift check |
 | Partition outline | 1.5:1 at 62% utilization | 242.514 x 163.080 um die, 1.487:1, 60.5% | R08 |
-| Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.4% | R08 |
-| Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08 |
-| Router violations | none | 0 at both levels | R08 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run; top not measured (sign-off's drop check stopped on the feed points; `signoff/pending`) | R08 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL: 28 passed, ir failed (listed in `signoff/pending`) | R08 |
+| Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.2% | R09 |
+| Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
+| Router violations | none | 0 at both levels | R08, R09 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% and 1.33% with the final grid in sign-off's analysis run by hand on a scratch copy, sign-off's figure on the rebuilt top not yet out | R08, R09 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top: R08 ended SIGNOFF FAIL on ir alone, and the R09 whole run had passed 15 checks and failed none when this was written | R08, R09 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
@@ -82,13 +91,15 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run (R08) passed 28 checks, slack, clocks,
-  electrical, routing, DRC and LVS among them, but its drop check failed: the first
-  feed point of each net lies on no wire of that net. The drawn M9 grid has
-  30 VDD straps and 10 VSS straps, not three of each net under every bump
-  column, and its straps sit half a strap width west of the feed points.
-  The grid script and the feed points must be mended and the drop run;
-  `signoff/pending` lists it, so the top is not signed off.
+- The top's whole sign-off run on the R09 build had not ended when this
+  was written. Until it ends SIGNOFF PASS, the top is not signed off. Its
+  drop was measured on the first R09 grid at 2.39% (VDD) and 2.83% (VSS)
+  against 1.6%; the grid was then changed, and sign-off's own analysis,
+  run by hand on a scratch copy of the routed top with the final grid,
+  read 1.35% and 1.33%.
+- The rebuilt top has less setup margin than R08 (+12.0 ps against +59.7 ps
+  in the flow's final report): the grid change moved the placement, and
+  the clock tree came out 86 ps longer at SS.
 - No simulation runs the top's and the partitions' final netlists together:
   the sign-off command simulates each partition inside the top as its RTL,
   and the partition's final netlist runs its own bench's memory test. A try
