@@ -108,9 +108,9 @@ global and detailed routing.
      - razorbill
      - 808592e
      - sign-off run
-     - TOPSETUP
+     - +12.0 (flow)
      - 0
-     - TOPHOLD
+     - +11.4 (flow)
      - 3 / 0
      - 0
      - 178,416.4 with partitions and macros
