@@ -151,7 +151,7 @@ Sign-off
 
 ``signoff run signoff/razorbill.toml -D build=build/p6 -j 14 --record``
 on this build, with ``signoff/pending`` empty. When this record was
-written, 2 h 10 min into the run, it had passed 15 checks and failed none:
+written, 2 h 35 min into the run, it had passed 20 checks and failed none:
 
 .. code-block:: text
 
@@ -173,9 +173,15 @@ written, 2 h 10 min into the run, it had passed 15 checks and failed none:
    PASS  crossings    18 of 18 items passed, 5234 s
    PASS  placement    4 of 4 items passed, 5608 s
    PASS  power        5 of 5 items passed, 7147 s
+   PASS  grid         7 of 7 items passed, 8294 s
+   PASS  parasitics   3 of 3 items passed, 8766 s
+   PASS  electrical   25 of 25 items passed, 8767 s
+   PASS  slack        84 of 84 items passed, 8770 s
+   PASS  corners      17 of 17 items passed, 8772 s
 
-The drop (ir), timing (slack, corners, clocks, electrical, constraints),
-grid, parasitics, macros and routing checks had not reported, so the top
+The drop (ir), clocks, constrained, exceptions, sdc, macros, routing,
+levels and goals checks had not reported, nor had the run printed its
+figures, so the top
 is not signed off by this record. The DRC check's unjudged markers rose
 from 238,142 in R08 to 1,025,308 on the same windows; the denser supply
 mesh is the likely cause, and the rules that they fall in were not read.

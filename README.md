@@ -25,9 +25,10 @@ The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
 (R08). The top's supply
 grid was redrawn in R09, since the drawn straps and the feed points had
 disagreed and no drop was measured in R08. Its whole sign-off run on the
-R09 build had passed 15 checks when this was written (LVS, DRC, gatesim,
-power, crossings and placement among them) and failed none. Its drop
-(ir), timing, clocks, grid, routing and macro checks were still running, so
+R09 build had passed 20 checks when this was written (slack in all 84
+items, LVS, DRC, gatesim, power, grid and electrical among them) and failed
+none. Its drop (ir), clocks, routing, macro and constraint checks were
+still running, so
 **the top is not signed off yet**. `signoff/pending` lists nothing. Both levels
 are routed with no router violation, their GDS and hand-off views are
 built from one make command, flat timing across the hierarchy has no
@@ -44,8 +45,8 @@ figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +12.0 ps (flow, R09), its sign-off figure not yet out | R08, R09 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.4 ps (flow, R09), its sign-off figure not yet out | R08, R09 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +12.0 ps (flow, R09); sign-off's slack check passed its 84 items, figures not yet printed | R08, R09 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.4 ps (flow, R09); sign-off's slack check passed its 84 items, figures not yet printed | R08, R09 |
 | Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R09 |
 | Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off, R08), top 25.7 ps (flow, R09) | R08, R09 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
@@ -59,7 +60,7 @@ figures come from the sign-off command's bench check.
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
 | Router violations | none | 0 at both levels | R08, R09 |
 | Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% and 1.33% with the final grid in sign-off's analysis run by hand on a scratch copy, sign-off's figure on the rebuilt top not yet out | R08, R09 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top: R08 ended SIGNOFF FAIL on ir alone, and the R09 whole run had passed 15 checks and failed none when this was written | R08, R09 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top: R08 ended SIGNOFF FAIL on ir alone, and the R09 whole run had passed 20 checks and failed none when this was written | R08, R09 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
