@@ -108,9 +108,9 @@ global and detailed routing.
      - razorbill
      - 808592e
      - sign-off run
-     - +12.0 (flow)
+     - +10.7
      - 0
-     - +11.4 (flow)
+     - +11.1
      - 3 / 0
      - 0
      - 178,416.4 with partitions and macros

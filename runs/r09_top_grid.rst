@@ -150,8 +150,18 @@ Sign-off
 --------
 
 ``signoff run signoff/razorbill.toml -D build=build/p6 -j 14 --record``
-on this build, with ``signoff/pending`` empty. When this record was
-written, 2 h 35 min into the run, it had passed 20 checks and failed none:
+on this build ended **SIGNOFF FAIL razorbill** after 3 h 44 min: 28 checks
+passed, and ir failed on one item of three.
+
+The drop items passed: 1.35% (9.47 mV) on VDD and 1.33% (9.29 mV) on VSS
+against 1.6%, the worst at the middles of u_partition0 and u_partition1,
+the same figures as the hand analysis of the grid. The failed item is the
+pending row for the drop: the run read ``signoff/pending`` as it started,
+while it still held the R08 row, and the ir check fails a row under which
+nothing fails. The row was removed a minute after the start, in the
+committed tree (808592e), so the same run started now would not meet it.
+The top is therefore not signed off until a whole run with nothing pending
+ends SIGNOFF PASS.
 
 .. code-block:: text
 
@@ -178,10 +188,46 @@ written, 2 h 35 min into the run, it had passed 20 checks and failed none:
    PASS  electrical   25 of 25 items passed, 8767 s
    PASS  slack        84 of 84 items passed, 8770 s
    PASS  corners      17 of 17 items passed, 8772 s
+   PASS  constrained  33 of 33 items passed, 11140 s
+   PASS  exceptions   3 of 3 items passed, 11141 s
+   PASS  clocks       44 of 44 items passed, 11141 s
+   PASS  sdc          40 of 40 items passed, 11142 s
+   FAIL  ir           2 of 3 items passed, 12113 s
+           fail pending/*: nothing fails under the pending row razorbill:ir: remove the row
+           note: static, with ideal supplies: VDD at the 450 points of power.sources; VSS at the 450 points of power.sources
+   PASS  macros       15 of 15 items passed, 12221 s
+   PASS  routing      6 of 6 items passed, 13411 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: [...] cell_area_um2=5613.1 wire_length_um=6.8115e+05 power_mw=420.28 period_ns=0.741 setup_slack_ns=0.010662 hold_slack_ns=0.011107 timed_endpoints=60104 exceptions=36 excepted_endpoints=31134 max_delays_ns=30.741 pair_cycle_lanes=1024
+   SIGNOFF FAIL razorbill (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The drop (ir), clocks, constrained, exceptions, sdc, macros, routing,
-levels and goals checks had not reported, nor had the run printed its
-figures, so the top
-is not signed off by this record. The DRC check's unjudged markers rose
-from 238,142 in R08 to 1,025,308 on the same windows; the denser supply
-mesh is the likely cause, and the rules that they fall in were not read.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R08
+     - R09
+     - Limit
+   * - Setup slack, worst mode at SS
+     - +60.3 ps
+     - +10.7 ps
+     - not negative
+   * - Hold slack, worst mode at FF
+     - +10.4 ps
+     - +11.1 ps
+     - not negative
+   * - Power on the densest workload
+     - 420.5 mW
+     - 420.3 mW
+     - 
+   * - Static drop, VDD and VSS
+     - not measured
+     - 1.35% and 1.33%
+     - 1.6%
+
+The DRC check's unjudged markers rose from 238,142 in R08 to 1,025,308 on
+the same windows. The denser supply mesh is the likely cause, but the rules
+that they fall in were not read.

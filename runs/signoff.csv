@@ -18,17 +18,17 @@ razorbill,bench_ingest_events_per_kcycle,1000
 razorbill,bench_mac_lanes,64
 razorbill,bench_mbist_cycles,20607
 razorbill,bench_pair_cycles,16
-razorbill,cell_area_um2,5974.48
+razorbill,cell_area_um2,5613.05
 razorbill,core_area_um2,265441
 razorbill,die_area_um2,267671
 razorbill,excepted_endpoints,31134
 razorbill,exceptions,36
-razorbill,hold_slack_ns,0.010439
+razorbill,hold_slack_ns,0.011107
 razorbill,max_delays_ns,30.741
 razorbill,pair_cycle_lanes,1024
 razorbill,period_ns,0.741
-razorbill,power_mw,420.5
-razorbill,setup_slack_ns,0.060298
+razorbill,power_mw,420.278
+razorbill,setup_slack_ns,0.010662
 razorbill,synth_cells,18416
 razorbill,timed_endpoints,60104
-razorbill,wire_length_um,684242
+razorbill,wire_length_um,681147

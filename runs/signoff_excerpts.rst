@@ -196,3 +196,11 @@ input are left out.
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    figures: bench_ingest_events_per_kcycle=1000 bench_pair_cycles=16 bench_mac_lanes=64 bench_mbist_cycles=20607 bench_config_stall_link_cycles=1190 synth_cells=18416 die_area_um2=2.6767e+05 core_area_um2=2.6544e+05 cell_area_um2=5974.5 wire_length_um=6.8424e+05 power_mw=420.5 period_ns=0.741 setup_slack_ns=0.060298 hold_slack_ns=0.010439 timed_endpoints=60104 exceptions=36 excepted_endpoints=31134 max_delays_ns=30.741 pair_cycle_lanes=1024
    SIGNOFF FAIL razorbill (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top, whole run (R09)
+--------------------
+
+The top's whole run on the R09 build (commit 808592e) is quoted in full,
+less the mutant notes, in `R09 <r09_top_grid.rst>`_. It ended SIGNOFF FAIL
+with 28 checks passed, and ir failed only on the pending row that the run
+read at its start; its drop items passed at 1.35% and 1.33%.

@@ -25,11 +25,12 @@ The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
 (R08). The top's supply
 grid was redrawn in R09, since the drawn straps and the feed points had
 disagreed and no drop was measured in R08. Its whole sign-off run on the
-R09 build had passed 20 checks when this was written (slack in all 84
-items, LVS, DRC, gatesim, power, grid and electrical among them) and failed
-none. Its drop (ir), clocks, routing, macro and constraint checks were
-still running, so
-**the top is not signed off yet**. `signoff/pending` lists nothing. Both levels
+R09 build measured the drop at 1.35% (VDD) and 1.33% (VSS) against 1.6%,
+and passed 28 checks, slack, clocks, routing, DRC and LVS among them. It
+still ended SIGNOFF FAIL, because it was started with the R08 pending row
+for the drop in place, and the ir check fails a pending row under which
+nothing fails. The row is removed now, so **the top is not signed off
+yet**: it needs one more whole run, with nothing pending. Both levels
 are routed with no router violation, their GDS and hand-off views are
 built from one make command, flat timing across the hierarchy has no
 negative slack, and the RTL is frozen.
@@ -45,8 +46,8 @@ figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +12.0 ps (flow, R09); sign-off's slack check passed its 84 items, figures not yet printed | R08, R09 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.4 ps (flow, R09); sign-off's slack check passed its 84 items, figures not yet printed | R08, R09 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +10.7 ps (sign-off, R09) | R08, R09 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.1 ps (sign-off, R09) | R08, R09 |
 | Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R09 |
 | Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off, R08), top 25.7 ps (flow, R09) | R08, R09 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
@@ -59,8 +60,8 @@ figures come from the sign-off command's bench check.
 | Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.2% | R09 |
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
 | Router violations | none | 0 at both levels | R08, R09 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% and 1.33% with the final grid in sign-off's analysis run by hand on a scratch copy, sign-off's figure on the rebuilt top not yet out | R08, R09 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top: R08 ended SIGNOFF FAIL on ir alone, and the R09 whole run had passed 20 checks and failed none when this was written | R08, R09 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09) | R08, R09 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top SIGNOFF FAIL in R09: 28 passed, and ir failed only on the stale pending row (its drop passed) | R08, R09 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
@@ -92,14 +93,13 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run on the R09 build had not ended when this
-  was written. Until it ends SIGNOFF PASS, the top is not signed off. Its
-  drop was measured on the first R09 grid at 2.39% (VDD) and 2.83% (VSS)
-  against 1.6%; the grid was then changed, and sign-off's own analysis,
-  run by hand on a scratch copy of the routed top with the final grid,
-  read 1.35% and 1.33%.
-- The rebuilt top has less setup margin than R08 (+12.0 ps against +59.7 ps
-  in the flow's final report): the grid change moved the placement, and
+- The top's whole sign-off run (R09) ended SIGNOFF FAIL on a single item:
+  the pending row for the drop, which that run read at its start and
+  which nothing failed under. Its drop passed at 1.35% and 1.33%. A whole
+  run with `signoff/pending` empty, as it is now, must still end SIGNOFF
+  PASS before the top is signed off.
+- The rebuilt top has less setup margin than R08 (+10.7 ps against +60.3 ps
+  at sign-off): the grid change moved the placement, and
   the clock tree came out 86 ps longer at SS.
 - No simulation runs the top's and the partitions' final netlists together:
   the sign-off command simulates each partition inside the top as its RTL,
