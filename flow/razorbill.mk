@@ -130,8 +130,8 @@ $(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD
 .PHONY: razorbill-flat-timing
 razorbill-flat-timing: $(BUILD)/razorbill/reports/flat_timing.txt
 
-# The bump check must fail on the feed points of another die, and the feed
-# points on a pad with a strap missing
+# The bump check must fail on the feed points of another die, on a pad with
+# a strap missing, and on M9 supply wiring that it cannot read
 .PHONY: bumps-cases
 bumps-cases:
 	@echo "bumps case: tests/cases/bumps/stale_die.toml must fail"
@@ -143,4 +143,9 @@ bumps-cases:
 	@if $(PYTHON) scripts/bumps.py --def tests/cases/bumps/missing_strap.def --pitch $(razorbill_BUMP_PITCH) --toml \
 	  > $(BUILD)/bumps_strap_case.log 2>&1; then cat $(BUILD)/bumps_strap_case.log; echo "bumps case: passed the check"; exit 1; fi
 	@grep -q "M9 straps of its net under its pad" $(BUILD)/bumps_strap_case.log || { cat $(BUILD)/bumps_strap_case.log; exit 1; }
+	@echo "bumps case: failed as expected"
+	@echo "bumps case: tests/cases/bumps/unread_m9.def must fail"
+	@if $(PYTHON) scripts/bumps.py --def tests/cases/bumps/unread_m9.def --pitch $(razorbill_BUMP_PITCH) --toml \
+	  > $(BUILD)/bumps_unread_case.log 2>&1; then cat $(BUILD)/bumps_unread_case.log; echo "bumps case: passed the check"; exit 1; fi
+	@grep -q "unread M9 wiring" $(BUILD)/bumps_unread_case.log || { cat $(BUILD)/bumps_unread_case.log; exit 1; }
 	@echo "bumps case: failed as expected"

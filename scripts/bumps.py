@@ -10,9 +10,8 @@ PAD = 16.0
 STRAPS_UNDER_PAD = 3
 
 
-def die_from_def(path):
-    """Return the die width and height in um from a DEF."""
-    text = open(path).read()
+def die_from_def(text, path):
+    """Return the die width and height in um from a DEF's text."""
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     area = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not area:
@@ -29,9 +28,8 @@ def centers(length, pitch):
     return [round(first + k * pitch, 3) for k in range(count)]
 
 
-def m9_straps(path):
-    """Return {net: [(center, width, bottom, top)]} of the M9 supply stripes in a DEF, in um."""
-    text = open(path).read()
+def m9_straps(text, path):
+    """Return {net: [(center, width, bottom, top)]} of the M9 supply stripes in a DEF's text, in um."""
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     section = re.search(r"^SPECIALNETS\b(.*?)^END SPECIALNETS", text, re.S | re.M)
     if not section:
@@ -46,7 +44,11 @@ def m9_straps(path):
             net = head.group(1)
             continue
         found = stripe.search(line)
-        if not found or net not in straps:
+        if not found:
+            if re.search(r"\bM9\b", line):
+                sys.exit(f"bumps: unread M9 wiring in {path}: {line.strip()}")
+            continue
+        if net not in straps:
             continue
         width, x, y0, x1, y1 = found.groups()
         if x1 != "*" and x1 != x:
@@ -121,7 +123,8 @@ def main():
     parser.add_argument("--toml", action="store_true", help="print sign-off's [power] sources")
     args = parser.parse_args()
 
-    width, height = args.die if args.die else die_from_def(args.def_file)
+    text = open(args.def_file).read() if args.def_file else None
+    width, height = args.die if args.die else die_from_def(text, args.def_file)
     if args.pitch <= PAD:
         sys.exit(f"bumps: a pitch of {args.pitch} um leaves no room between two {PAD:g} um pads")
     found = bumps(width, height, args.pitch)
@@ -135,7 +138,7 @@ def main():
     if args.toml:
         if not args.def_file:
             sys.exit("bumps: the feed points need --def, since they lie on the drawn straps")
-        write_toml(width, height, args.pitch, m9_straps(args.def_file))
+        write_toml(width, height, args.pitch, m9_straps(text, args.def_file))
 
 
 if __name__ == "__main__":
