@@ -59,10 +59,11 @@ ci-early: ci-flow
 	  signoff run signoff/$$level.toml -D build=$(BUILD) --early $(BUILD)/$$level/6_place.def --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
-# Floorplan and scan targets, the shift through every chain and eqcheck on
-# the final netlists, the checks' own bad inputs, and the four-state run
+# Floorplan and scan targets, the shift through every chain, the top's bench
+# and eqcheck on the final netlists, the checks' own bad inputs, and the
+# four-state run
 ci-checks: ci-flow
-	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -final-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof \
+	@$(MAKE) --no-print-directory $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -final-check,$(LEVELS)) floorplan-cases vtmix-cases fourstate $(addsuffix -scan-shift,$(LEVELS)) scan-cases razorbill-netlist-sim netlist-sim-cases $(addsuffix -equiv,$(LEVELS)) equiv-cases scan-select-proof \
 	  sdc-cases razorbill-bumps-check bumps-cases razorbill-flat-timing $(addsuffix -handoff,$(LEVELS))
 
 .PHONY: vtmix-cases fourstate

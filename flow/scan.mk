@@ -18,11 +18,15 @@ $(BUILD)/%/scan/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/write_netlist
 	@$(level_env) SCAN_STAGE=$(SCAN_STAGE) NETLIST=$@ $(call run_layout,tests/scan/write_netlist.tcl,$(BUILD)/$*/logs/scan_netlist.log)
 	@echo "[$*] scan netlist: $@"
 
+# Cell models of the netlists' cells
+# $(call cell_models,OUTPUT,NETLISTS,OPTIONS)
+cell_models = $(PYTHON) tests/scan/cell_models.py $(3) --kit $(SCAN_KIT) --models $(SCAN_MODELS) --output $(1) $(2)
+
 # Cell models, the trace of every chain against the chain files, and the
 # shift through every chain
 # $(call scan_shift,WORK,NETLISTS,MODULE=CHAINFILE...,WRAPPER)
 scan_shift = mkdir -p $(1) && \
-  $(PYTHON) tests/scan/cell_models.py --kit $(SCAN_KIT) --models $(SCAN_MODELS) --output $(1)/cells.v $(2) && \
+  $(call cell_models,$(1)/cells.v,$(2)) && \
   $(PYTHON) tests/scan/trace_chains.py --models $(1)/cells.v $(SCAN_MODELS) --chains $(3) \
     --expect $(1)/expected.txt $(2) && \
   printf '%s\n' $(abspath $(1)/cells.v $(SCAN_MODELS) $(2) $(4) tests/scan/scan_shift_tb.sv) > $(1)/files.f && \
@@ -82,3 +86,92 @@ scan-description: $(BUILD)/razorbill/5_stitch.odb $(BUILD)/conv_partition/5_stit
 	@$(PYTHON) scripts/scan_description.py --top-chains $(BUILD)/razorbill/scan_chains.txt \
 	  --partition-chains $(BUILD)/conv_partition/scan_chains.txt \
 	  --rst doc/scan_description.rst --csv doc/scan_chains.csv
+
+# The top's bench on the final netlists of the top and its four partitions:
+# every run under "bench" in designs/razorbill.json, or those named in
+# NETLIST_SIM_RUNS. The registers switch at their clock edge with no delay,
+# as the bench's edge checks expect (cell_models.py --zero-delay).
+NETLIST_SIM := $(BUILD)/razorbill/netlist_sim
+NETLIST_SIM_LEVELS := razorbill conv_partition
+NETLIST_SIM_NETLISTS := $(foreach level,$(NETLIST_SIM_LEVELS),$(BUILD)/$(level)/scan/netlist.v)
+NETLIST_SIM_BENCH := tb/razorbill_model_pkg.sv tb/razorbill_tb.sv
+NETLIST_SIM_SOURCES := tests/scan/netlist.py tests/scan/cell_models.py tools/netlist_sim.sh \
+  designs/razorbill.json rtl/razorbill_pkg.sv $(SCAN_MODELS) $(NETLIST_SIM_BENCH)
+NETLIST_SIM_RUNS ?= workload mbist mbist_fault resets review_ingest review_conv
+NETLIST_SIM_TIMEOUT ?= 3600
+
+# Only a missing netlist is made. An existing one is read as it stands,
+# because make would otherwise examine every stage stamp behind it, and a
+# check of a finished layout must never start the flow. A netlist older
+# than its layout is refused.
+netlist_sim_missing = $(filter-out $(wildcard $(NETLIST_SIM_NETLISTS)),$(NETLIST_SIM_NETLISTS))
+
+define netlist_sim_fresh
+@for level in $(NETLIST_SIM_LEVELS); do \
+  if [ $(BUILD)/$$level/scan/netlist.v -ot $(BUILD)/$$level/$(SCAN_STAGE).odb ]; then \
+    echo "netlist simulation: $(BUILD)/$$level/scan/netlist.v is older than its $(SCAN_STAGE).odb"; \
+    exit 1; \
+  fi; \
+done
+endef
+
+# Cell models and file list of one set of netlists
+# $(call netlist_sim_files,WORK,NETLISTS)
+netlist_sim_files = mkdir -p $(1) && \
+  $(call cell_models,$(1)/cells.v,$(2),--zero-delay) && \
+  printf '%s\n' $(abspath rtl/razorbill_pkg.sv $(1)/cells.v $(SCAN_MODELS) $(2) $(NETLIST_SIM_BENCH)) > $(1)/files.f
+
+# Plusargs of the bench runs, one run a line
+netlist_sim_plusargs = $(PYTHON) -c 'import json; print(*json.load(open("designs/razorbill.json"))["bench"]["plusargs"], sep="\n")'
+
+.PHONY: razorbill-netlist-sim
+razorbill-netlist-sim: $(netlist_sim_missing) $(NETLIST_SIM_SOURCES)
+	$(netlist_sim_fresh)
+	@echo "[razorbill] netlist simulation: $(NETLIST_SIM_RUNS)"
+	@$(call netlist_sim_files,$(NETLIST_SIM),$(NETLIST_SIM_NETLISTS))
+
+# Every named run, a failure counted once the rest have run
+	@set -f; passed=0; failed=0; \
+	  while read -r plusargs; do \
+	    name=$${plusargs%% *}; name=$${name#+test=}; \
+	    case " $(NETLIST_SIM_RUNS) " in *" $$name "*) ;; *) continue ;; esac; \
+	    echo "[razorbill] netlist simulation: $$name"; \
+	    if THREADS=$(THREADS) SIM_TIMEOUT=$(NETLIST_SIM_TIMEOUT) tools/netlist_sim.sh razorbill_tb \
+	      $(NETLIST_SIM)/files.f $(NETLIST_SIM)/$$name.log $$plusargs < /dev/null; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done < <($(netlist_sim_plusargs)); \
+	  echo "netlist simulation: $$passed passed, $$failed failed"; \
+	  if [ $$((passed + failed)) -ne $(words $(NETLIST_SIM_RUNS)) ]; then \
+	    echo "netlist simulation: designs/razorbill.json has $$((passed + failed)) of the runs $(NETLIST_SIM_RUNS)"; \
+	    exit 1; \
+	  fi; \
+	  test $$failed -eq 0
+
+# The workload must fail on a partition netlist whose feat_data[5] output is
+# tied to 0, with the line below in its log
+NETLIST_SIM_CASES := tests/cases/netlist_sim
+NETLIST_SIM_FEATURE_LINE := output beat 0 of frame 0
+
+.PHONY: netlist-sim-cases
+netlist-sim-cases: $(netlist_sim_missing) $(NETLIST_SIM_SOURCES) $(NETLIST_SIM_CASES)/feature_bit.sed
+	$(netlist_sim_fresh)
+	@echo "netlist simulation case: feature bit, expecting '$(NETLIST_SIM_FEATURE_LINE)'"
+	@mkdir -p $(NETLIST_SIM)/feature_bit
+	@sed -f $(NETLIST_SIM_CASES)/feature_bit.sed $(BUILD)/conv_partition/scan/netlist.v \
+	  > $(NETLIST_SIM)/feature_bit/conv_partition.v
+	@grep -q '^ *assign feat_data\[5\] = 1.b0;' $(NETLIST_SIM)/feature_bit/conv_partition.v || \
+	  { echo "netlist simulation case: feature bit, the patch found no feat_data[5]"; exit 1; }
+	@$(call netlist_sim_files,$(NETLIST_SIM)/feature_bit,$(BUILD)/razorbill/scan/netlist.v \
+	  $(NETLIST_SIM)/feature_bit/conv_partition.v)
+	@if THREADS=$(THREADS) SIM_TIMEOUT=$(NETLIST_SIM_TIMEOUT) tools/netlist_sim.sh razorbill_tb \
+	  $(NETLIST_SIM)/feature_bit/files.f $(NETLIST_SIM)/feature_bit/workload.log +test=workload \
+	  > $(NETLIST_SIM)/feature_bit/run.log 2>&1; then \
+	  cat $(NETLIST_SIM)/feature_bit/run.log; echo "netlist simulation case: feature bit passed the check"; exit 1; \
+	fi
+	@tail -n 1 $(NETLIST_SIM)/feature_bit/run.log
+	@grep -qF '$(NETLIST_SIM_FEATURE_LINE)' $(NETLIST_SIM)/feature_bit/run.log || \
+	  { cat $(NETLIST_SIM)/feature_bit/run.log; echo "netlist simulation case: feature bit failed otherwise"; exit 1; }
+	@echo "netlist simulation case: feature bit failed as expected"

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the platform's cell models")
     parser.add_argument("--models", nargs="*", default=[], help="models that the simulation reads as they are")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--zero-delay", action="store_true",
+                        help="register outputs change in the time step of their clock edge")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -68,9 +70,13 @@ def main():
         # Delay the outputs of flip-flops and latches by 50 ps. Without
         # delays, a register behind a clock gate gets its clock edge a few
         # simulation steps after its neighbor on the ungated clock, and could
-        # take the value that the neighbor has just launched.
+        # take the value that the neighbor has just launched. A bench that
+        # wants outputs at the clock edge itself gets #0 instead, which holds
+        # the change back until every zero-delay clock buffer and gate of the
+        # time step has settled.
         if "altos_dff" in text or "altos_latch" in text:
-            text = re.sub(r"\bbuf\s*\(", f"buf #({REGISTER_DELAY}) (", text)
+            delay = "0" if args.zero_delay else REGISTER_DELAY
+            text = re.sub(r"\bbuf\s*\(", f"buf #({delay}) (", text)
         lines.append(text)
     if missing:
         sys.exit(f"cell models: no model for {', '.join(missing)}")
