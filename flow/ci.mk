@@ -10,15 +10,13 @@ MUTANT_LEVELS := conv_partition razorbill
 # unconnected supply, an open, short or router violation, an unconstrained
 # endpoint, an exception that matches nothing, and negative slack that
 # signoff/pending does not list each fail the run. DRC, LVS, power, drop and
-# the netlist simulations are left to the whole sign-off run. Only the
-# partition is judged so: at the top, in a clean clone run beside other
-# runs on the machine, these groups took 37 minutes to the grid check and
-# 85 to the timing checks, and routing had not ended, which left CI no
-# time. The top's routed layout is judged in CI by the flow's own refusals
-# (overflow, router violations, slack far from met), the layout check,
-# flat timing and the early sign-off of its placed DEF.
-CI_LAYOUT_CHECKS := placement,macros,grid,routing,slack,constrained,exceptions,clocks,electrical
-CI_LAYOUT_LEVELS := conv_partition
+# the netlist simulations are left to the whole sign-off run. The top gets
+# the macro, grid and routing groups alone, because its timing groups take
+# over an hour. Its slack is judged by flat timing and its constraints by
+# the early sign-off of its placed DEF.
+CI_LAYOUT_CHECKS_conv_partition := placement,macros,grid,routing,slack,constrained,exceptions,clocks,electrical
+CI_LAYOUT_CHECKS_razorbill := macros,grid,routing
+CI_LAYOUT_LEVELS := conv_partition razorbill
 
 .PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-checks ci-layout
 
@@ -45,12 +43,12 @@ ci-flow:
 	@echo "ci: flow of $(LEVELS) through detailed routing"
 	@$(MAKE) --no-print-directory $(addsuffix -final,$(LEVELS)) $(addsuffix -timing,$(LEVELS)) $(addsuffix -vtmix,$(LEVELS))
 
-# The routed layout of the partition, by the sign-off groups above
+# The routed layout of each level, by the sign-off groups above
 ci-layout: ci-flow
-	@for level in $(CI_LAYOUT_LEVELS); do \
-	  echo "ci: sign-off $(CI_LAYOUT_CHECKS) of $$level on $(BUILD)/$$level/final.def"; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/$$level.layout || exit 1; \
-	done
+	@$(foreach level,$(CI_LAYOUT_LEVELS),\
+	  echo "ci: sign-off $(CI_LAYOUT_CHECKS_$(level)) of $(level) on $(BUILD)/$(level)/final.def" && \
+	  signoff run signoff/$(level).toml -D build=$(BUILD) -j $(THREADS) --only $(CI_LAYOUT_CHECKS_$(level)) \
+	    --out $(SIGNOFF_OUT)/$(level).layout &&) true
 
 # Constraints and taps of each placed design
 ci-early: ci-flow
