@@ -114,6 +114,16 @@ global and detailed routing.
      - 3 / 0
      - 0
      - 178,416.4 with partitions and macros
+   * - R10
+     - razorbill
+     - d745eae
+     - sign-off run (PASS)
+     - +10.7
+     - 0
+     - +11.1
+     - 3 / 0
+     - 0
+     - 178,416.4 with partitions and macros
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -128,4 +138,5 @@ Records:
 - `R07: the top's back end <r07_top_back_end.rst>`_
 - `R08: the sign-off runs, flat timing and the final-netlist checks <r08_signoff.rst>`_
 - `R09: the top's supply grid and its drop <r09_top_grid.rst>`_
+- `R10: the top signed off, and its bench on the final netlists <r10_top_signoff.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

@@ -204,3 +204,19 @@ The top's whole run on the R09 build (commit 808592e) is quoted in full,
 less the mutant notes, in `R09 <r09_top_grid.rst>`_. It ended SIGNOFF FAIL
 with 28 checks passed, and ir failed only on the pending row that the run
 read at its start; its drop items passed at 1.35% and 1.33%.
+
+Top, whole run (R10)
+--------------------
+
+The top's whole run on the same build, with nothing pending, ended
+**SIGNOFF PASS** with 29 checks passed. It is quoted, less the notes that
+list single mutants and scan inputs, in `R10 <r10_top_signoff.rst>`_:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 12076 s
+           note: static, with ideal supplies: VDD at the 450 points of power.sources; VSS at the 450 points of power.sources
+   PASS  routing      6 of 6 items passed, 13637 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS razorbill: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -21,38 +21,35 @@ the south-west corner.
 
 ## Status
 
-The partition is **signed off**: its whole sign-off run ends SIGNOFF PASS
-(R08). The top's supply
-grid was redrawn in R09, since the drawn straps and the feed points had
-disagreed and no drop was measured in R08. Its whole sign-off run on the
-R09 build measured the drop at 1.35% (VDD) and 1.33% (VSS) against 1.6%,
-and passed 28 checks, slack, clocks, routing, DRC and LVS among them. It
-still ended SIGNOFF FAIL, because it was started with the R08 pending row
-for the drop in place, and the ir check fails a pending row under which
-nothing fails. The row is removed now, so **the top is not signed off
-yet**: it needs one more whole run, with nothing pending. Both levels
-are routed with no router violation, their GDS and hand-off views are
-built from one make command, flat timing across the hierarchy has no
-negative slack, and the RTL is frozen.
+Both levels are **signed off**: the whole sign-off run of each ends
+SIGNOFF PASS, the partition's in R08 and the top's in R10, with nothing
+pending. The top's supply grid was redrawn in R09, and its drop is 1.35%
+(VDD) and 1.33% (VSS) against 1.6%. Both levels are routed with no router
+violation, their GDS and hand-off views are built from one make command,
+flat timing across the hierarchy has no negative slack, the top's bench
+passes on the final netlists of both levels together, and the RTL is
+frozen.
 
-The layout and sign-off figures below come from runs R08 and R09 in
+The layout and sign-off figures below come from runs R08 to R10 in
 [runs](runs/index.rst). The partition's are from R08: `make THREADS=8
 razorbill-final` at commit `bfbcffc` and the sign-off run on that build.
 The top's are from R09: the same build with the top rebuilt from its
-floorplan at commit `808592e` (its supply grid had changed), and the
-sign-off run, flat timing and final-netlist checks on it. Runs R06 and R07
+floorplan at commit `808592e` (its supply grid had changed), and flat
+timing and the final-netlist checks on it. The top's sign-off figures are
+from its whole run on that build in R10, at commit `d745eae`, and equal
+those of its R09 run. Runs R06 and R07
 tell how the layout got there. The bench
 figures come from the sign-off command's bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +10.7 ps (sign-off, R09) | R08, R09 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.1 ps (sign-off, R09) | R08, R09 |
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +10.7 ps (sign-off, R10) | R08, R10 |
+| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.1 ps (sign-off, R10) | R08, R10 |
 | Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R09 |
 | Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off, R08), top 25.7 ps (flow, R09) | R08, R09 |
 | Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
 | Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 | bench `workload`, partition bench |
-| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the top's final netlist (partitions as RTL, R09) and the partition's on its final netlist (R08) | bench `mbist`, R08, R09, [log](runs/bist_final_netlist.rst) |
+| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the final netlists of the top and its four partitions together (R10), as does every other run of the top's bench | bench `mbist`, R10, [log](runs/bist_final_netlist.rst) |
 | SLVT share of cells | at most 35% at each level | partition 23.8% (R08), top 28.2% (R09) of the final cells (scripts/vt_mix.py on final.def) | R08, R09 |
 | Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops, 24 lockup latches | R08, scan shift check |
 | Scan chains, top | 8, within 2% | 8 of 602 to 604 flops, 8 lockup latches | R09, scan shift check |
@@ -60,8 +57,8 @@ figures come from the sign-off command's bench check.
 | Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.2% | R09 |
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
 | Router violations | none | 0 at both levels | R08, R09 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09) | R08, R09 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top SIGNOFF FAIL in R09: 28 passed, and ir failed only on the stale pending row (its drop passed) | R08, R09 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09 and R10) | R08, R09, R10 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top SIGNOFF PASS (R10), 29 checks passed | R08, R10 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
@@ -82,6 +79,10 @@ Closed:
 - The synthesized and final netlists of both levels are proved equal to the
   RTL, and the scan shift simulation flushes all 56 chains of the final
   netlists.
+- The top's bench passes all six of its runs on the final netlists of the
+  top and its four partitions together (`make razorbill-netlist-sim`, R10),
+  the memory test of all 64 macros among them, with the same output as on
+  the RTL.
 - Flat timing across the hierarchy, in every mode at SS and FF, has no
   negative slack.
 - The floorplan and layout checks, the Vt mix check, the four-state reset
@@ -93,18 +94,9 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run (R09) ended SIGNOFF FAIL on a single item:
-  the pending row for the drop, which that run read at its start and
-  which nothing failed under. Its drop passed at 1.35% and 1.33%. A whole
-  run with `signoff/pending` empty, as it is now, must still end SIGNOFF
-  PASS before the top is signed off.
 - The rebuilt top has less setup margin than R08 (+10.7 ps against +60.3 ps
-  at sign-off): the grid change moved the placement, and
+  at sign-off, R10): the grid change moved the placement, and
   the clock tree came out 86 ps longer at SS.
-- No simulation runs the top's and the partitions' final netlists together:
-  the sign-off command simulates each partition inside the top as its RTL,
-  and the partition's final netlist runs its own bench's memory test. A try
-  with the scan check's cell models stopped on the bench's edge checks.
 - The partition's timing views carry no scan arcs (they are written from
   its functional constraints), so the top's sign-off does not time the
   shift paths into and out of the partitions. Flat timing does, and passes.
@@ -113,8 +105,15 @@ Open:
   is available here.
 - `MAC_LANES` is 64 because its partition (35,961 cells) comes nearer the
   planned 65,000 than 32 lanes; both are far below the plan.
-- The top bench takes about 40 s of simulation for its six runs, at the
-  edge of its budget.
+- The top bench's six runs took 56 s in the sign-off command's bench
+  check (R10). Over 40 s, that command notes, its gatesim and mutants
+  checks slow down.
+- The top's bench on the final netlists runs without cell delays and from
+  an all-X start only, so it checks function, not timing.
+- The top's DRC check leaves 1,025,308 markers unjudged, in 17 rules that
+  stock blocks break too. Most are via rules of the supply mesh
+  (V7.M8.AUX.2 alone has 677,597, R10). These rules were not read against
+  the drawn vias.
 
 ![Routed partition](doc/images/conv_partition_routed.png)
 
@@ -147,12 +146,13 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition (at the top they take longer than CI allows, so the top's routed layout is judged by the flow's own refusals, the layout check and flat timing); early sign-off on each placed design; the layout checks, flat timing, scan shift and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
+| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition, and its macros, grid and routing checks on the routed top (the top's timing checks take longer than CI allows, so flat timing judges its slack there); early sign-off on each placed design; the layout checks, flat timing, scan shift, the top's bench and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
 | `make razorbill-final` | Both levels from RTL to the final layout, views and GDS (the partition first) |
 | `make LEVEL-STAGE` | One stage of one level, as [tools/README.rst](tools/README.rst) lists |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff` |
 | `make razorbill-flat-timing` | Flat timing across the hierarchy, every mode at SS and FF |
 | `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level's final netlist |
+| `make razorbill-netlist-sim` | The top's bench, every run, on the final netlists of the top and its partitions (`NETLIST_SIM_RUNS` picks runs) |
 | `make razorbill-bumps` | The bump feed points for sign-off, `signoff/razorbill.bumps.toml` |
 | `make scan-description`, `make doc-images` | The generated scan description and the pictures in `doc/` |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off run of a level, the partition first |
