@@ -145,13 +145,16 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - M
      - The partition outline is sized at 62% from the cell count with
        them.
-     - Fast-corner hold report after the clock tree (not yet run)
+     - Sign-off hold at FF: partition +9.6 ps at 60.5% utilization
+       (R08), top +11.1 ps (R10)
    * - R18
      - A memory test draws three times the workload's SRAM power.
      - M
      - The drop is also analyzed on a memory test activity and reported
        beside the limit.
-     - Sign-off drop analysis (not yet run)
+     - Sign-off drop analysis on the memory test activity: partition
+       0.48% against 0.8% (R08, R10), top 1.51% (VDD) and 1.48% (VSS)
+       against 1.6% (R10)
    * - R19
      - Asynchronous clocks in shift would leave the lockup-latch paths
        untimed.
@@ -163,7 +166,8 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - 
      - Port budgets count from the mean arrival, so port registers must sit
        within 30 ps of it.
-     - Post-tree port timing (not yet run)
+     - Port registers within 17.2 ps of the mean arrival in the
+       partition (sign-off, R08) and 25.7 ps at the top (flow, R09)
    * - R21
      - A weight load stalls ingest for the rest of a convolution, up to
        about 116,000 link cycles.

@@ -116,6 +116,35 @@ each. The rise comes from the vias of the R09 mesh (M7 to M8 pairs every
 5 um, the memories' M5 straps); the rules themselves were not read against
 the vias' drawn shapes.
 
+The drop on the memory test (R18)
+---------------------------------
+
+A memory test keeps every macro busy, so the drop was analysed on its
+activity too. The partition's whole run on its memory test
+(``signoff run signoff/conv_partition.toml -D build=build/p6 -D
+power_run=test=bist,seed=5 -j 6 --out ...``) passed every check but record,
+whose power figure differs from the densest run's that runs/signoff.csv
+holds: 92.68 mW against 83.17, drop 0.48% against 0.8%. The top's power
+and drop on its own memory test run, with each partition counting that
+run's power (``signoff run signoff/razorbill.toml -D build=build/p6 -D
+power_run=test=mbist -D partition_report=<that run's report.json> --only
+power,ir -j 6``), at commit 81f6396 with the ``partition_report`` entry
+added to the configuration:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 820 s
+           note: each conv_partition counts with the 92.68 mW of its own run
+   PASS  ir           2 of 2 items passed, 3852 s
+           pass drop/VDD: 1.5054 % (at most 1.6), 10.5 mV at u_partition0 (132.057, 427.408)
+           pass drop/VSS: 1.4784 % (at most 1.6), 10.3 mV at u_partition1 (383.535, 427.024)
+
+The total is 460.5 mW. The ``partition_report`` entry was added to the
+configuration after the whole run. Its default names the report that the
+whole run read, and ``--only levels`` with it reads that report and
+passes. Both runs are no sign-off (``--only``, and a run whose record
+differs), so their figures stand beside the limit as R18 asks.
+
 The top's bench on the final netlists
 -------------------------------------
 
@@ -172,3 +201,9 @@ after the other. CI now runs these groups on the top too, with -j THREADS,
 so that an illegal macro, an unconnected supply or an open at the top fails
 it. The top's timing groups stay out of CI: flat timing and the early
 sign-off of the placed DEF judge its slack and constraints there.
+
+``.ci/run`` from a clean clone of commit c11d78d, with an empty HOME, passed
+in 143 min 36 s ("ci: every step passed"), beside the two memory test runs
+above. The top's macro, grid and routing groups took 57 min 31 s of it at
+-j 8, and the routing check's tiles still ran one after the other. The new
+bench runs on the final netlists and their bad case passed in the same run.

@@ -8,6 +8,9 @@ build = "build"
 # The run whose activity gives power and drop: the densest workload, or
 # with -D power_run=... another, such as the memory test
 power_run = "test=workload"
+# The partition's sign-off report, whose power each copy counts, or with
+# -D partition_report=... that of a run on another activity
+partition_report = "build/signoff/conv_partition/report.json"
 
 [files]
 synth = "$build/razorbill/1_synth.v"
@@ -44,6 +47,7 @@ name = "conv_partition"
 lef = "$build/conv_partition/views/conv_partition.lef"
 gds = "$build/conv_partition/final.gds"
 lib = { slow = "$build/conv_partition/views/conv_partition_ss.lib", typical = "$build/conv_partition/views/conv_partition_tt.lib", fast = "$build/conv_partition/views/conv_partition_ff.lib" }
+report = "$partition_report"
 
 # Power on the densest workload, every lane busy while ingest runs at full
 # rate, with each memory at the specification's power of an active one

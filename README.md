@@ -57,7 +57,7 @@ figures come from the sign-off command's bench check.
 | Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.2% | R09 |
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
 | Router violations | none | 0 at both levels | R08, R09 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09 and R10) | R08, R09, R10 |
+| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09 and R10), 1.51% VDD and 1.48% VSS on the memory test run (R10) | R08, R09, R10 |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top SIGNOFF PASS (R10), 29 checks passed | R08, R10 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
