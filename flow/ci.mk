@@ -44,11 +44,15 @@ ci-flow:
 	@$(MAKE) --no-print-directory $(addsuffix -final,$(LEVELS)) $(addsuffix -timing,$(LEVELS)) $(addsuffix -vtmix,$(LEVELS))
 
 # The routed layout of each level, by the sign-off groups above
+# $(call ci_layout,LEVEL)
+define ci_layout
+	@echo "ci: sign-off $(CI_LAYOUT_CHECKS_$(1)) of $(1) on $(BUILD)/$(1)/final.def"
+	@signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) --only $(CI_LAYOUT_CHECKS_$(1)) --out $(SIGNOFF_OUT)/$(1).layout
+
+endef
+
 ci-layout: ci-flow
-	@$(foreach level,$(CI_LAYOUT_LEVELS),\
-	  echo "ci: sign-off $(CI_LAYOUT_CHECKS_$(level)) of $(level) on $(BUILD)/$(level)/final.def" && \
-	  signoff run signoff/$(level).toml -D build=$(BUILD) -j $(THREADS) --only $(CI_LAYOUT_CHECKS_$(level)) \
-	    --out $(SIGNOFF_OUT)/$(level).layout &&) true
+	$(foreach level,$(CI_LAYOUT_LEVELS),$(call ci_layout,$(level)))
 
 # Constraints and taps of each placed design
 ci-early: ci-flow
