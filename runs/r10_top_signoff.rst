@@ -113,8 +113,12 @@ V7.M8.AUX.2 677,597, V6.M7.AUX.2 142,323, V4.M5.AUX.2 107,876, V5.M6.AUX.2
 44,445 and V2.M3.AUX.2 32,169. The rest are LIG.S.4-5 (7,670), M1.S.2
 (7,626), M4.S.5 (3,999), M5.S.5 (1,230) and eight rules with under 100
 each. The rise comes from the vias of the R09 mesh (M7 to M8 pairs every
-5 um, the memories' M5 straps); the rules themselves were not read against
-the vias' drawn shapes.
+5 um, the memories' M5 straps). The AUX.2 rules, as the flow's KLayout deck
+words them, want each cut to be exactly as wide as the metal above it
+across that metal's length, so every cut on a strap or wire wider
+than the cut breaks them. That reading comes from the rules' text (read
+after this run); the markers were not matched to the drawn vias one by
+one.
 
 The drop on the memory test (R18)
 ---------------------------------

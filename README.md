@@ -111,9 +111,12 @@ Open:
 - The top's bench on the final netlists runs without cell delays and from
   an all-X start only, so it checks function, not timing.
 - The top's DRC check leaves 1,025,308 markers unjudged, in 17 rules that
-  stock blocks break too. Most are via rules of the supply mesh
-  (V7.M8.AUX.2 alone has 677,597, R10). These rules were not read against
-  the drawn vias.
+  stock blocks break too (R10). Most are the AUX.2 via rules of the supply
+  mesh (V7.M8.AUX.2 alone has 677,597), which, as the flow's KLayout deck
+  words them, want each cut to be exactly as wide as the metal above it
+  across that metal's length: every cut on a strap or wire wider
+  than the cut breaks them. That reading comes from the rules' text; the
+  markers were not matched to the drawn vias one by one.
 
 ![Routed partition](doc/images/conv_partition_routed.png)
 
