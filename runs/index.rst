@@ -124,6 +124,16 @@ global and detailed routing.
      - 3 / 0
      - 0
      - 178,416.4 with partitions and macros
+   * - R11
+     - both
+     - 0d1817d
+     - clean-clone CI through detailed routing
+     - +18.9 / +12.0
+     - 0
+     - +9.6 / +11.4
+     - 3 / 3 (reduced capacity)
+     - 0 / 0
+     - 22,896.5 / 178,416.4
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -139,4 +149,5 @@ Records:
 - `R08: the sign-off runs, flat timing and the final-netlist checks <r08_signoff.rst>`_
 - `R09: the top's supply grid and its drop <r09_top_grid.rst>`_
 - `R10: the top signed off, and its bench on the final netlists <r10_top_signoff.rst>`_
+- `R11: the CI run from a clean clone on a new machine <r11_ci_new_machine.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

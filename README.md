@@ -37,7 +37,9 @@ The top's are from R09: the same build with the top rebuilt from its
 floorplan at commit `808592e` (its supply grid had changed), and flat
 timing and the final-netlist checks on it. The top's sign-off figures are
 from its whole run on that build in R10, at commit `d745eae`, and equal
-those of its R09 run. Runs R06 and R07
+those of its R09 run. A CI run from a clean clone of commit `0d1817d` on a
+new machine (R11) rebuilt both levels from the committed files with the
+same layout figures, and passed in 68 minutes. Runs R06 and R07
 tell how the layout got there. The bench
 figures come from the sign-off command's bench check.
 
@@ -106,8 +108,8 @@ Open:
 - `MAC_LANES` is 64 because its partition (35,961 cells) comes nearer the
   planned 65,000 than 32 lanes; both are far below the plan.
 - The top bench's six runs took 56 s in the sign-off command's bench
-  check (R10). Over 40 s, that command notes, its gatesim and mutants
-  checks slow down.
+  check beside other runs (R10), and 36 s alone (R11). Over 40 s, that
+  command notes, its gatesim and mutants checks slow down.
 - The top's bench on the final netlists runs without cell delays and from
   an all-X start only, so it checks function, not timing.
 - The top's DRC check leaves 1,025,308 markers unjudged, in 17 rules that
