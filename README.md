@@ -139,7 +139,7 @@ logic above them, and the port cluster at the east end of the south edge.
 | `designs/` | The design descriptions that sign-off reads |
 | `scripts/` | The project's own checks |
 | `tests/` | Inputs of the project's own checks |
-| `doc/` | [Specification](doc/specification.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst) |
+| `doc/` | [Specification](doc/specification.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [hand-off for chip integration](doc/integration.rst) |
 | `runs/` | Table and records of the runs |
 
 ## Building and testing
@@ -154,7 +154,7 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 | `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition, and its macros, grid and routing checks on the routed top (the top's timing checks take longer than CI allows, so flat timing judges its slack there); early sign-off on each placed design; the layout checks, flat timing, scan shift, the top's bench and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
 | `make razorbill-final` | Both levels from RTL to the final layout, views and GDS (the partition first) |
 | `make LEVEL-STAGE` | One stage of one level, as [tools/README.rst](tools/README.rst) lists |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff`, as [the hand-off page](doc/integration.rst) describes |
 | `make razorbill-flat-timing` | Flat timing across the hierarchy, every mode at SS and FF |
 | `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level's final netlist |
 | `make razorbill-netlist-sim` | The top's bench, every run, on the final netlists of the top and its partitions (`NETLIST_SIM_RUNS` picks runs) |
