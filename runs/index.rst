@@ -134,6 +134,16 @@ global and detailed routing.
      - 3 / 3 (reduced capacity)
      - 0 / 0
      - 22,896.5 / 178,416.4
+   * - R12
+     - both
+     - b0dce16
+     - sign-off runs on the R11 build (PASS)
+     - +18.9 / +10.7
+     - 0
+     - +9.6 / +11.1
+     - 3 / 3 (reduced capacity)
+     - 0 / 0
+     - 22,896.5 / 178,416.4
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -150,4 +160,5 @@ Records:
 - `R09: the top's supply grid and its drop <r09_top_grid.rst>`_
 - `R10: the top signed off, and its bench on the final netlists <r10_top_signoff.rst>`_
 - `R11: the CI run from a clean clone on a new machine <r11_ci_new_machine.rst>`_
+- `R12: both levels' whole sign-off runs on the clean-clone build <r12_whole_signoff_clean_build.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

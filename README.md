@@ -23,7 +23,8 @@ the south-west corner.
 
 Both levels are **signed off**: the whole sign-off run of each ends
 SIGNOFF PASS, the partition's in R08 and the top's in R10, with nothing
-pending. The top's supply grid was redrawn in R09, and its drop is 1.35%
+pending, and both ended SIGNOFF PASS again in R12, on a build made from a
+clean clone and read at commit `b0dce16`. The top's supply grid was redrawn in R09, and its drop is 1.35%
 (VDD) and 1.33% (VSS) against 1.6%. Both levels are routed with no router
 violation, their GDS and hand-off views are built from one make command,
 flat timing across the hierarchy has no negative slack, the top's bench
@@ -39,7 +40,9 @@ timing and the final-netlist checks on it. The top's sign-off figures are
 from its whole run on that build in R10, at commit `d745eae`, and equal
 those of its R09 run. A CI run from a clean clone of commit `0d1817d` on a
 new machine (R11) rebuilt both levels from the committed files with the
-same layout figures, and passed in 68 minutes. Runs R06 and R07
+same layout figures, and passed in 68 minutes. The whole sign-off runs of
+both levels on that build (R12), with the configuration of that commit,
+gave every recorded figure again. Runs R06 and R07
 tell how the layout got there. The bench
 figures come from the sign-off command's bench check.
 
@@ -60,7 +63,7 @@ figures come from the sign-off command's bench check.
 | Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
 | Router violations | none | 0 at both levels | R08, R09 |
 | Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09 and R10), 1.51% VDD and 1.48% VSS on the memory test run (R10) | R08, R09, R10 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08); top SIGNOFF PASS (R10), 29 checks passed | R08, R10 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08, and R12 with 28 checks passed); top SIGNOFF PASS (R10, 29 checks passed, and R12 with 30, its record check among them) | R08, R10, R12 |
 
 **RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
 of R08 read. The partition's die is 242.514 x 163.080 um with its core at
