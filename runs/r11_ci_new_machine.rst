@@ -54,3 +54,7 @@ The partition's timing views of this build were read after the run: the
 first clock-to-output arc of its Liberty views is 243.7 ps at SS,
 183.2 ps at TT and 151.1 ps at FF (its smallest load), so each corner's
 view carries its own delays.
+
+A second clean-clone run, of commit ``6bc97d1`` (R12's records and the
+hand-off page added, documents only), passed in the same way in 59 min
+32 s, with the same cell counts, slack and router figures.

@@ -40,7 +40,7 @@ timing and the final-netlist checks on it. The top's sign-off figures are
 from its whole run on that build in R10, at commit `d745eae`, and equal
 those of its R09 run. A CI run from a clean clone of commit `0d1817d` on a
 new machine (R11) rebuilt both levels from the committed files with the
-same layout figures, and passed in 68 minutes. The whole sign-off runs of
+same layout figures, and passed in 68 minutes (60 minutes at `6bc97d1`). The whole sign-off runs of
 both levels on that build (R12), with the configuration of that commit,
 gave every recorded figure again. Runs R06 and R07
 tell how the layout got there. The bench
