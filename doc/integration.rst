@@ -177,8 +177,7 @@ Sign-off state
 
 The whole sign-off run of the top ended SIGNOFF PASS in R10 and the
 partition's in R08, with nothing pending, and both again in R12 on the R11
-build. What those runs noted and left
-out stays with the block:
+build. What those runs noted and left out stays with the block:
 
 - ASAP7 has no LVS deck here: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.

@@ -21,8 +21,8 @@ recorded figures: the partition as in R08, the top as in R09.
    * - Sign-off lock, design, bench, coverage
      - partition 13 of 13 bench items, top 11 of 11; coverage passes at
        both levels
-     - 25 s and 39 s (the top's bench check 36 s, against 56 s in R10
-       beside other runs)
+     - 25 s and 39 s; the top's bench check printed no note on its runs'
+       time, which it does over 40 s (R10's said 56 s, beside other runs)
    * - Sign-off mutants
      - both pass; the survivors are the six of ``tb/survivors.txt``
      - 61 s and 341 s

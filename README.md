@@ -24,8 +24,8 @@ the south-west corner.
 Both levels are **signed off**: the whole sign-off run of each ends
 SIGNOFF PASS, the partition's in R08 and the top's in R10, with nothing
 pending, and both ended SIGNOFF PASS again in R12, on a build made from a
-clean clone and read at commit `b0dce16`. The top's supply grid was redrawn in R09, and its drop is 1.35%
-(VDD) and 1.33% (VSS) against 1.6%. Both levels are routed with no router
+clean clone and read at commit `b0dce16`. The top's supply grid was
+redrawn in R09, and its drop is 1.35% (VDD) and 1.33% (VSS) against 1.6%. Both levels are routed with no router
 violation, their GDS and hand-off views are built from one make command,
 flat timing across the hierarchy has no negative slack, the top's bench
 passes on the final netlists of both levels together, and the RTL is
@@ -40,9 +40,9 @@ timing and the final-netlist checks on it. The top's sign-off figures are
 from its whole run on that build in R10, at commit `d745eae`, and equal
 those of its R09 run. A CI run from a clean clone of commit `0d1817d` on a
 new machine (R11) rebuilt both levels from the committed files with the
-same layout figures, and passed in 68 minutes (60 minutes at `6bc97d1`). The whole sign-off runs of
-both levels on that build (R12), with the configuration of that commit,
-gave every recorded figure again. Runs R06 and R07
+same layout figures, and passed in 68 minutes (60 minutes at `6bc97d1`).
+The whole sign-off runs of both levels on that build (R12), with the
+configuration of that commit, gave every recorded figure again. Runs R06 and R07
 tell how the layout got there. The bench
 figures come from the sign-off command's bench check.
 
@@ -111,8 +111,9 @@ Open:
 - `MAC_LANES` is 64 because its partition (35,961 cells) comes nearer the
   planned 65,000 than 32 lanes; both are far below the plan.
 - The top bench's six runs took 56 s in the sign-off command's bench
-  check beside other runs (R10), and 36 s alone (R11). Over 40 s, that
-  command notes, its gatesim and mutants checks slow down.
+  check beside other runs (R10). Over 40 s, that command notes, its
+  gatesim and mutants checks slow down. Alone, in R11 and R12, it printed
+  no such note, so the runs stayed under 40 s there.
 - The top's bench on the final netlists runs without cell delays and from
   an all-X start only, so it checks function, not timing.
 - The top's DRC check leaves 1,025,308 markers unjudged, in 17 rules that
