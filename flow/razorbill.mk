@@ -55,11 +55,11 @@ $(BUILD)/razorbill/5_stitch.odb: $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.st
 # Floorplan and scan targets of each level's placed design
 razorbill_CHECK := --level top --settings flow/razorbill/settings.tcl \
   --lef $(razorbill_PARTITION)/conv_partition.lef
-conv_partition_CHECK ?= --level partition --utilization 62 --tolerance 4 --aspect 1.5
+conv_partition_CHECK ?= --level partition --utilization 62 --tolerance 1 --aspect 1.5
 
 %-floorplan-check: $(BUILD)/%/6_place.odb scripts/check_floorplan.py
 	@echo "[$*] floorplan check: $(BUILD)/$*/6_place.def"
-	@$(PYTHON) scripts/check_floorplan.py $(BUILD)/$*/6_place.def $($*_CHECK) --chains $($*_CHAINS) \
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD)/$*/6_place.def $($*_CHECK) --placed --chains $($*_CHAINS) \
 	  --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$($*_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(if $($*_CHECK),,$(error no $*_CHECK for the floorplan check of $*))
 
@@ -75,12 +75,14 @@ conv_partition_CHECK ?= --level partition --utilization 62 --tolerance 4 --aspec
 # the line that its .expect file names
 .PHONY: floorplan-cases
 floorplan-cases: scripts/check_floorplan.py
-	@for case in tests/cases/floorplan/*.def; do \
-	  expected="$$(cat $${case%.def}.expect)"; \
+	@for case in tests/cases/floorplan/*.def tests/cases/floorplan/*.def.gz; do \
+	  expected="$$(cat $${case%%.def*}.expect)"; \
+	  case $$(basename $$case) in \
+	    partition_*) check="$(conv_partition_CHECK) --lef $(LEF_TECH) $(LEF_CELLS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef";; \
+	    *) check="--level top --settings flow/razorbill/settings.tcl --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)";; \
+	  esac; \
 	  echo "floorplan case: $$case, expecting '$$expected'"; \
-	  if $(PYTHON) scripts/check_floorplan.py $$case --level top --settings flow/razorbill/settings.tcl \
-	    --lef $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	    > $(BUILD)/floorplan_case.log 2>&1; then \
+	  if $(PYTHON) scripts/check_floorplan.py $$case $$check > $(BUILD)/floorplan_case.log 2>&1; then \
 	    cat $(BUILD)/floorplan_case.log; echo "floorplan case: $$case passed the check"; exit 1; \
 	  fi; \
 	  grep -qF "$$expected" $(BUILD)/floorplan_case.log || { cat $(BUILD)/floorplan_case.log; echo "floorplan case: $$case failed without '$$expected'"; exit 1; }; \

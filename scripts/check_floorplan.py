@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import math
 import re
 import sys
@@ -62,7 +63,8 @@ class Design:
     """The parts of a placed DEF that the checks read, in um."""
 
     def __init__(self, path):
-        text = open(path).read()
+        # Cases cut from a routed layout are kept compressed
+        text = gzip.open(path, "rt").read() if path.endswith(".gz") else open(path).read()
         self.dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
         area = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(v) / self.dbu for v in area.groups())
@@ -471,7 +473,9 @@ def main():
     parser.add_argument("--settings", help="the level's floorplan settings (Tcl)")
     parser.add_argument("--chains", type=int, help="scan chains stitched at this level")
     parser.add_argument("--utilization", type=float, default=62.0, help="partition utilization target in %%")
-    parser.add_argument("--tolerance", type=float, default=4.0, help="partition utilization tolerance in points")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="partition utilization tolerance in points")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed design, before the clock tree, repair and hold buffers add their cells")
     parser.add_argument("--aspect", type=float, default=1.5, help="partition aspect ratio")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     args = parser.parse_args()
@@ -485,7 +489,11 @@ def main():
           f"die {design.die[2] - design.die[0]:.2f} x {design.die[3] - design.die[1]:.2f} um", flush=True)
 
     if args.level == "partition":
-        check_utilization(report, design, masters, args.utilization, args.tolerance, None)
+        # Hold a placed partition to the upper bound only, since later stages add cells
+        if args.placed:
+            check_utilization(report, design, masters, None, 0, args.utilization + args.tolerance)
+        else:
+            check_utilization(report, design, masters, args.utilization, args.tolerance, None)
         check_aspect(report, design, args.aspect, args.aspect_tolerance)
         check_pin_sides(report, design, [("south", ["*"])])
         check_macro_orientation(report, design, masters)

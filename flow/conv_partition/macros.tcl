@@ -1,20 +1,4 @@
 # Partition macros
-#
-# As drawn for partition 0, with the spine to the south and the die center
-# to the east. Every macro stands upright, because its pins are M4 squares
-# under a full M4 obstruction and an M4 wire reaches them only from the
-# side. The twelve stand in one row on a strip of rows along the port edge,
-# which holds the port registers, in six pairs whose pin edges face each
-# other across a channel and whose backs meet. Each channel then opens on
-# the port rows below and on the logic above. Weight macros at the far edge
-# were tried, and they wall off the east from the west from the strip to the
-# top, so that global route overflowed at the channel ends next to the wall.
-#
-# The eight feature macros take the west part, because the gather round
-# trip crosses them, and bank A macro k and bank B macro k form pair k.
-# The four weight macros take the east part, macros 0 and 1 in one pair and
-# 2 and 3 in the other, under their lane groups and the accumulators, and
-# over the east end of the port cluster, where the row enters.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

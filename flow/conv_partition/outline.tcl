@@ -1,19 +1,7 @@
 # Partition outline
-#
-# The partition is a 1.5:1 rectangle, long edge to the spine, at 62%
-# utilization (standard cells, taps and macros over the core). The cell
-# area is what synthesis gave plus what the later stages are known to add:
-#   scan       every flip-flop grows to its scan twin (SDFH over DFFHQN)
-#   hold       about five buffers on every macro input, which needs 50 ps of
-#              hold at every corner
-#   repair     10% of the logic for placement repair and the clock tree
-# Taps are counted from the rows that the outline gives.
-#
-# The outline was frozen with the RTL, at what this estimate gave then, so
-# that a small change in synthesis does not move every macro channel that
-# routing was closed on. The estimate is still made and reported, and an
-# estimate over 2% larger than the frozen core stops the floorplan.
-set frozen_core {238.194 158.760}
+
+# Frozen core, checked below against the estimate
+set frozen_core {237.924 155.250}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -30,56 +18,49 @@ proc master_area {name} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# Cells of the netlist
+# Cells and macros of the netlist
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
-set macro_inputs 0
+set macro_width 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [master_area [$master getName]]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        incr macro_inputs
-      }
-    }
+    set macro_width [expr {[$master getWidth] / double($dbu)}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {[string match DFFHQN* [$master getName]]} {
-      incr flops
-    }
   }
 }
 
-# Growth of the later stages
-set scan_growth [expr {$flops * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
-set hold_growth [expr {$macro_inputs * 5 * [master_area BUFx2_ASAP7_75t_L]}]
-set repair_growth [expr {0.10 * $cell_area}]
-set final_cells [expr {$cell_area + $scan_growth + $hold_growth + $repair_growth}]
-
-# Core at the target utilization, less the taps' share, which the taps of a
-# first estimate of the outline give
-set tap_area [master_area TAPCELL_ASAP7_75t_L]
+# Grow the synthesized cells by what scan, the clock tree, repair, hold
+# buffers and taps added to the frozen design in R06: 6,042.7 um2 of final
+# cells and taps over 4,959.1 um2 from synthesis
+set growth 1.2185
+set final_cells [expr {$growth * $cell_area}]
 set core_area [expr {($final_cells + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-set width [expr {$aspect * $height}]
-set taps [expr {($height / $row_height) * (2 + $width / 25.0)}]
-set core_area [expr {($final_cells + $macro_area + $taps * $tap_area) / $utilization}]
 
-# Snap to whole rows and sites
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($aspect * $height / $site_width))}]
+# The macro row needs the twelve macros and the six channels of macros.tcl
+# (317 steps of 0.432 um among them), so the core is at least that wide
+set grid 0.432
+set row_width [expr {(5 * ceil($macro_width / $grid - 1e-6) + 317) * $grid + $macro_width}]
+set width [expr {max(sqrt($aspect * $core_area), $row_width)}]
+
+# Snap to whole sites and rows
+set sites [expr {int(ceil($width / $site_width - 1e-6))}]
 set width [expr {$sites * $site_width}]
+set rows [expr {int(round($core_area / $width / $row_height))}]
+set height [expr {$rows * $row_height}]
+if {abs($width / $height - $aspect) > 0.05} {
+  error [format "outline: a core of %.3f x %.3f um is %.3f:1, more than 0.05 from %.1f:1" $width $height [expr {$width / $height}] $aspect]
+}
 
-# The frozen outline, checked against the estimate
+# Keep the frozen outline unless the estimate has moved by over 1%
 lassign $frozen_core frozen_width frozen_height
-if {$width * $height > 1.02 * $frozen_width * $frozen_height} {
-  error [format "outline: the estimate of %.3f x %.3f um is over 2%% larger than the frozen core of %.3f x %.3f um" \
-    $width $height $frozen_width $frozen_height]
+set change [expr {$width * $height / ($frozen_width * $frozen_height) - 1.0}]
+if {abs($change) > 0.01} {
+  error [format "outline: the estimate of %.3f x %.3f um is %+.1f%% from the frozen core of %.3f x %.3f um" \
+    $width $height [expr {100 * $change}] $frozen_width $frozen_height]
 }
 set estimate [format "%.3f x %.3f" $width $height]
 set width $frozen_width
@@ -88,16 +69,14 @@ set height $frozen_height
 set report [open $reports/2_floorplan_outline.txt w]
 foreach {name value} [list \
     "synthesized cells (um2)" [format %.1f $cell_area] \
-    "flip-flops" $flops \
-    "scan growth (um2)" [format %.1f $scan_growth] \
-    "macro inputs" $macro_inputs \
-    "hold buffers (um2)" [format %.1f $hold_growth] \
-    "repair and tree (um2)" [format %.1f $repair_growth] \
+    "growth" $growth \
     "expected cells (um2)" [format %.1f $final_cells] \
     "macros (um2)" [format %.1f $macro_area] \
-    "taps (estimate)" [format %.0f $taps] \
+    "macro row (um)" [format %.3f $row_width] \
     "core estimate (um)" $estimate \
     "core, frozen (um)" [format "%.3f x %.3f" $width $height] \
+    "aspect" [format %.3f [expr {$width / $height}]] \
+    "expected utilization" [format %.1f%% [expr {100 * ($final_cells + $macro_area) / ($width * $height)}]] \
     "die (um)" [format "%.3f x %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]] {
   puts $report [format "%-26s %s" $name $value]
   puts [format "outline: %-26s %s" $name $value]

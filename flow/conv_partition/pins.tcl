@@ -1,11 +1,4 @@
 # Partition pins
-#
-# Every port lies on the south edge, which faces the spine, in one cluster
-# over the east 60% of it, toward the die center. The port registers sit in
-# the rows under the feature macros and east of them. Groups
-# run west to east: those that serve the feature macros and the memory test
-# first, then the clock, reset and scan enable at the middle, then the row,
-# which feeds the lane groups from west (row_data[127:0]) to east.
 
 set pin_groups {
   {scan_out* scan_in*}

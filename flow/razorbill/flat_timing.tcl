@@ -1,13 +1,4 @@
-# Flat timing across the hierarchy, in one mode at one corner
-#
-# The top's final netlist and the partition's final netlist are linked into
-# one design, so that every path from a top register into a partition
-# register, and back, is timed through the partition's own cells and wires
-# rather than through its timing view. The top's parasitics are read for the
-# top, and the partition's for each of its four copies. The constraints are
-# the top's, with the partition's own exceptions applied to each copy: the
-# scan ports' false paths outside shift and the case analysis of the memory
-# test mode.
+# Flat timing across the hierarchy
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
