@@ -118,6 +118,31 @@ place_fixed u_partition1 $east_x $north_y MY
 place_fixed u_partition2 $west_x $south_y MX
 place_fixed u_partition3 $east_x $south_y R180
 
+# Check the share of the routing cell at each pin edge outside its partition
+foreach name {u_partition0 u_partition1 u_partition2 u_partition3} {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_bottom 1e12
+  set pin_top -1e12
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set pin_bottom [expr {min($pin_bottom, [$pin yMin])}]
+    set pin_top [expr {max($pin_top, [$pin yMax])}]
+  }
+  if {$pin_bottom - [$box yMin] < [$box yMax] - $pin_top} {
+    set edge [expr {[$box yMin] / double($dbu)}]
+    set outside [expr {fmod($edge, $gcell_um)}]
+  } else {
+    set edge [expr {[$box yMax] / double($dbu)}]
+    set outside [expr {$gcell_um - fmod($edge, $gcell_um)}]
+  }
+  puts [format "macros: %s pin edge at y %.3f um, %.3f um of its routing cell outside" $name $edge $outside]
+  if {$outside < $gcell_outside_min_um} {
+    error [format "%s has its pin edge at y %.3f um, %.3f um short of the routing cell's edge" $name $edge $outside]
+  }
+}
+
 # Find the spine between the rows
 set spine_bottom [expr {$south_y + $partition_height}]
 set spine_top $north_y

@@ -9,7 +9,15 @@ set edge_um 10.8
 
 # Test strip along the south edge, taller than the keep-out so that the
 # south-west partition sits off the corner
-set strip_um 51.3
+set strip_um 51.03
+
+# Global routing cells of the router on this technology, from the die's
+# lower left. A partition's pin edge must leave enough of the cell that
+# holds it outside the partition, where the horizontal tracks are free:
+# with a 51.3 um strip the south row's pin edge left 0.03 um of it, and the
+# wires to two clock pins overflowed there.
+set gcell_um 0.57
+set gcell_outside_min_um 0.2
 
 # Spine between the rows, for the top's logic and its 16 memories. The
 # memories stand 84 um tall in its middle, and every wire from a partition's
