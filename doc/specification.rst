@@ -17,30 +17,42 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 14 14 32
+   :widths: 12 18 18 13 13 26
 
    * - Level
      - Module
      - Instances
-     - Own cells, planned
+     - Own cells at synthesis
+     - Own cells as placed
      - Macros
    * - Top
      - ``razorbill``
      - 1
-     - 35,000
+     - 18,416 (R09)
+     - 62,075 (R09)
      - 8 ``fakeram_256x128``, 8 ``fakeram7_256x32``
    * - Partition
      - ``conv_partition``
      - ``u_partition0`` to ``u_partition3``
-     - 65,000 each
+     - 35,961 each (R08)
+     - 49,238 each (R06)
      - 12 ``fakeram_256x128``
+
+A level's own cells leave out the partitions. At synthesis they leave out
+the macros too, and as placed they count the macros and taps but no
+fillers. In all, the block places 4 x 49,238 + 62,075 = 259,027 cells. The
+first plan estimated 65,000 cells a partition and 35,000 for the top's own
+logic, and the frozen design, with ``MAC_LANES`` at 64, reaches about half
+of that at both levels. Nothing was added to meet the estimate and nothing
+was removed, so the floorplan is sized from these measured figures.
 
 The partition is hardened once and placed four times. Partition ``p``
 computes output channels ``16p`` to ``16p + 15`` and holds input slice ``p``
 (channels ``16p`` to ``16p + 15``) of every site. The number of MAC lanes a
 partition is ``MAC_LANES`` in ``razorbill_pkg``. It must be 32 or 64, since
 the lane layout needs a multiple of 16 that divides 1,024, and an
-elaboration assertion rejects other values.
+elaboration assertion rejects other values. It is 64, the top of that
+range, because that partition comes nearer the first estimate (R01).
 
 .. list-table:: Top units
    :header-rows: 1
@@ -126,6 +138,154 @@ flag, and holds the macro's enable low while ``scan_en`` is 1. Clock gates
 use the wrapper ``clock_gate`` around the ASAP7 ICG cell, whose test enable
 is ``scan_en``. Synchronizers are ``sync_bit`` instances and every reset
 enters through ``reset_sync``.
+
+.. list-table:: Unit sizes at synthesis
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Unit
+     - Module
+     - Cells
+     - Flip-flops
+     - First estimate
+   * - Weight store
+     - ``weight_store``
+     - 3,030
+     - 636
+     - 
+   * - Feature store
+     - ``feature_store``
+     - 4,885
+     - 51
+     - 
+   * - MAC array
+     - ``mac_array``
+     - 15,428
+     - 2,320
+     - 
+   * - Requantize
+     - ``requantize``
+     - 10,477
+     - 624
+     - 
+   * - Partition control
+     - ``partition_control``
+     - 2,379
+     - 1,130
+     - 
+   * - Partition units, sum
+     - 
+     - 36,199
+     - 4,761
+     - 
+   * - Partition (R08)
+     - ``conv_partition``
+     - 35,961
+     - 4,761
+     - 65,000
+   * - Event ingress
+     - ``event_ingress``
+     - 3,717
+     - 1,067
+     - 
+   * - Configuration
+     - ``config_regs``
+     - 792
+     - 192
+     - 
+   * - Coordinate hash
+     - ``coordinate_hash``
+     - 1,481
+     - 109
+     - 
+   * - Voxel accumulator
+     - ``voxel_accumulator``
+     - 2,855
+     - 238
+     - 
+   * - Rulebook builder
+     - ``rulebook_builder``
+     - 3,308
+     - 548
+     - 
+   * - Gather
+     - ``feature_gather``
+     - 1,710
+     - 564
+     - 
+   * - Sequencer
+     - ``conv_sequencer``
+     - 599
+     - 90
+     - 
+   * - Output stream
+     - ``output_stream``
+     - 3,823
+     - 2,089
+     - 
+   * - TAP
+     - ``jtag_tap``
+     - 344
+     - 81
+     - 
+   * - Memory test
+     - ``mbist_controller``
+     - 181
+     - 32
+     - 
+   * - Top units, sum
+     - 
+     - 18,810
+     - 5,010
+     - 
+   * - Top's own logic (R09)
+     - ``razorbill``
+     - 18,416
+     - 4,923
+     - 35,000
+
+Each unit in the table was synthesized on its own at commit ``399eb2e``,
+with the level's synthesis script, the slow-corner libraries and the cells
+that the flow excludes, and with a clock of its own (741 ps on ``clk``,
+2.5 ns on ``link_clk``, 20 ns on ``tck``). Every unit port was given the
+whole period, as if a register sat on the other side, which is the case
+for the data inputs of the MAC array and requantize. The figures include
+the unit's memory wrappers and leave out the macros. The level script, run at
+the same commit, repeats the cell counts of R08 and R09 and gives the
+levels' flip-flops. The sums differ from the levels because a level's
+synthesis also optimizes across the unit borders and adds the level's own
+logic. If you leave half the period outside every unit port instead, the
+MAC array grows to 19,096 cells and requantize to 13,856, because
+synthesis then speeds up their input paths, and no other unit moves by
+more than 5%.
+
+The first plan estimated the two levels alone, so no unit has a first
+estimate of its own. The plan assumed about 0.22 um2 a cell and more logic
+around the lanes than the design needs (R01). The frozen partition averages
+0.138 um2 a cell (4,959.1 um2 over 35,961 cells), and the units show where
+the logic went.
+
+* The MAC array comes to about 240 cells a lane. Each lane is one signed
+  8 x 8 multiplier whose 16-bit product is registered, with no pipeline
+  inside it. Each of the 16 accumulators adds four products a cycle, one
+  from each group of 16 lanes, in 25 bits, so there is no wider adder tree.
+* Requantize has one multiplier per output channel (16 in all), which
+  scales a 24-bit sum by an unsigned byte. Its rounding reuses the last bit
+  of a shift that is one place short, which keeps a wide adder out.
+* The two stores and the hash, voxel and rulebook units are mostly macros
+  and their memory wrappers. A 256x128 wrapper synthesized alone is 649
+  cells, nearly all of them the test multiplexer on its 128 data inputs
+  and the 128-bit compare, and a 256x32 wrapper is 188. The twelve
+  wrappers of a partition are about a fifth of its cells.
+* The hash compare is eight 17-bit equality compares and the pick of the
+  first empty slot. The whole coordinate hash, with its eight wrappers, is
+  1,481 cells.
+* The sequencer (599 cells), the configuration registers (792), the TAP
+  (344) and the memory test controller (181) are counters and small state
+  machines.
+* The event ingress and the output stream are mostly flip-flops. The
+  ingress FIFO holds 16 beats of 64 bits (1,024 of its 1,067 flip-flops),
+  and the output FIFO holds four sites of 448 bits.
 
 Clocks, resets and modes
 ------------------------
@@ -354,21 +514,109 @@ spine. The hash banks sit in a group around their compare logic next to the
 voxel banks in the west half, the gather and sequencer at the spine center
 and the output FIFO at the east end.
 
+The spine is 131.22 um tall, so that each band between its 84 um macros
+and a partition's pin edge is about 23 um.
+
 Partition 0 is placed as drawn, partition 1 mirrored about the y axis, 2
 about the x axis and 3 rotated by 180 degrees, so every port cluster faces
-the spine and the die center. Inside the partition all 12 macros stand
-upright in one row above a strip of port rows along the port edge, in six
-pairs whose pin edges face each other across a channel for their wrappers:
-the 8 feature macros in the west part, because the gather round trip
-crosses them, and the 4 weight macros in the east part, over the port
-cluster and under their lane groups. A macro turned on its side would put
-its M4 pins along the M4 tracks, where the router cannot reach them. The
-partition is a 1.5:1 rectangle at 62% utilization (standard cells, taps
-and macros over the core), sized from the cell count of the placed design
-with the hold buffers that the macro inputs need, and frozen with the RTL.
-The spine is 131.22 um tall, so that each band between its 84 um macros
-and a partition's pin edge is about 23 um. The sizes that the flow uses,
-and how they were derived, are in the run records.
+the spine and the die center. The partition's own floorplan is drawn for
+partition 0, with the spine to the south and the die center to the east.
+
+Partition macros
+~~~~~~~~~~~~~~~~
+
+Every macro stands upright. Its pins are M4 squares under an M4
+obstruction that covers the whole macro, and an M4 wire reaches them only
+from the side. A macro turned on its side would put its pins along the M4
+tracks, where the router cannot reach them, and the floorplan check
+refuses it.
+
+The twelve macros stand in one row above a strip of 56 port rows
+(15.12 um) along the south edge, which holds the port registers. They form
+six pairs whose pin edges face each other across a channel and whose backs
+meet, so each channel opens on the port rows below and on the logic above.
+The eight feature macros take the west part, because the gather round trip
+crosses them, and bank A macro ``k`` and bank B macro ``k`` form pair
+``k``. The four weight macros take the east part, macros 0 and 1 in one
+pair and 2 and 3 in the other. There they sit under their lane groups and
+the accumulators, and over the east end of the port cluster, where the row
+enters.
+
+Keep the weight macros in the row even though the far edge would put them
+in the middle of their lane groups. Weight macros at the far edge wall off
+the east of the partition from the west, from the strip to the top, and
+global route overflowed at the channel ends next to that wall.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every port lies on the south edge, which faces the spine, in one cluster
+over the east 60% of it, toward the die center. The port registers sit in
+the rows under the feature macros and east of them. The groups run from
+west to east in this order:
+
+* the scan, memory test, configuration, gather and result ports, which
+  serve the feature macros and the memory test
+* the clock, reset and scan enable, at the middle
+* the row ports, which feed the lane groups from west (``row_data[127:0]``)
+  to east
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core is a 1.5:1 rectangle, long edge to the spine, within
+0.05 of that ratio, at 62% utilization within 1 point. Utilization counts
+standard cells, taps and macros over the core. The cell area is the
+synthesized area grown by the factor that the frozen design showed from
+synthesis to its final layout in R06, 6,042.7 um2 of final cells and taps
+over 4,959.1 um2 synthesized, or 1.2185. The factor covers scan, the clock
+tree, repair, the hold buffers at the macro inputs and the taps together,
+so no stage's addition has to be estimated on its own.
+
+With the twelve macros (16,853.8 um2) this asks for a core of 36,930 um2,
+which at 1.5:1 would be 235.4 um wide. The macro row is wider, because the
+twelve macros and their six channels need 237.904 um. The core is
+therefore 237.924 x 155.250 um (1.533:1) on whole sites and rows, and the
+die, with a margin of 2.16 um on each side, is 242.244 x 159.570 um
+(38,654.9 um2).
+
+The outline is frozen with the RTL, so that a small change in synthesis
+does not move the macro channels that routing was closed on. The floorplan
+still makes the estimate, and it stops when the estimate moves more than
+1% from the frozen core.
+
+Top outline
+~~~~~~~~~~~
+
+The top is sized from the partition's die with the frozen channel, spine
+and test strip. The width is rounded up to whole sites (0.054 um) and the
+height to whole rows (0.270 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Size
+     - Terms (um)
+     - Result
+   * - Width
+     - 2 x 10.8 (edges) + 2 x 242.244 (partitions) + 8.64 (channel)
+     - 514.728 um
+   * - Height
+     - 51.03 (test strip) + 2 x 159.570 (partitions) + 131.22 (spine) +
+       10.8 (north edge)
+     - 512.190 um
+
+The top's die is therefore 514.728 x 512.190 um (263,638.5 um2).
+
+The test strip is 51.03 um rather than a round figure because of the
+router's global routing cells, which are 0.57 um square from the die's
+lower left. The cell that holds a partition's pin edge must lie partly
+outside the partition, where its horizontal tracks are free. With a
+51.3 um strip the south row's pin edge left 0.03 um of its cell outside,
+and the wires to two partition clock pins overflowed there. At 51.03 um
+the south row leaves 0.30 um and the north row 0.39 um, and the floorplan
+stops when a pin edge leaves less than 0.2 um.
 
 Layers and power
 ----------------
@@ -420,6 +668,15 @@ macro types give read data 218 ps after the clock (240 ps derated) and want
        uncertainty
    * - Output stream
      - 741 - 370 - 22 ps from the mean arrival of ``clk``
+
+The top's sign-off times each partition through its timing view. To time
+the paths between the levels through the partitions' own cells and wires,
+run ``make razorbill-flat-timing``. It links the top's and the partition's
+final netlists into one design, reads the top's parasitics for the top and
+the partition's for each of its four copies, and times one mode at one
+corner a session. The constraints are the top's, with the partition's own
+exceptions applied to each copy (the false paths of its scan ports outside
+shift and the case analysis of the memory test mode).
 
 Test
 ----

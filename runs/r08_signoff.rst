@@ -111,8 +111,8 @@ On the R08 build:
 - The scan shift simulation on the final netlists: 12 of 12 partition
   chains and 56 of 56 top chains (the partitions' linked in) shift a
   pattern through and out.
-- eqcheck: the synthesized and final netlists of both levels are
-  EQUIVALENT (exit 0), 13 to 35 s each.
+- The equivalence check proves the synthesized and final netlists of
+  both levels equal (exit 0), in 13 to 35 s each.
 - The final cells are 23.8% SLVT in the partition and 33.6% in the top
   (``scripts/vt_mix.py`` on ``final.def``; limit 35%).
 - The hand-off views of both levels (``make handoff``) were written with

@@ -130,9 +130,9 @@ straps over those pins are joined.
 Checks on this build: the layout check passes every item; flat timing
 gives setup +13.9 ps and hold +9.7 ps (the partition's own paths, as in
 R08) with no negative slack in any mode; the scan shift simulation passes
-56 of 56 chains; eqcheck finds the synthesized and final netlists
-EQUIVALENT; the bump check finds ``signoff/razorbill.bumps.toml`` equal to
-what the placed DEF gives.
+56 of 56 chains; the equivalence check proves the synthesized and final
+netlists equal; the bump check finds ``signoff/razorbill.bumps.toml``
+equal to what the placed DEF gives.
 
 .. code-block:: text
 
