@@ -244,7 +244,7 @@ enters through ``reset_sync``.
      - 4,923
      - 35,000
 
-Each unit in the table was synthesized on its own at commit ``399eb2e``,
+Each unit in the table was synthesized on its own (R15, ``make unit-sizes``),
 with the level's synthesis script, the slow-corner libraries and the cells
 that the flow excludes, and with a clock of its own (741 ps on ``clk``,
 2.5 ns on ``link_clk``, 20 ns on ``tck``). Every unit port was given the
