@@ -4,9 +4,14 @@ design = "designs/conv_partition.json"
 
 [vars]
 build = "build"
-# The run whose activity gives power and drop: the densest convolution run,
-# or with -D power_run=... another, such as the memory test
+# The run whose activity gives power and drop, and the FIGURE lines that it
+# prints around its window: the densest convolution run, or with -D another,
+# such as the memory test. The window takes FIGURE names only, because a
+# number set here reaches from_ns and to_ns as text, which the power check
+# refuses.
 power_run = "test=conv,seed=1"
+power_from = "dense_start_ns"
+power_to = "dense_end_ns"
 
 [files]
 synth = "$build/conv_partition/1_synth.v"
@@ -56,12 +61,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
-# Power on the densest convolution run, every lane busy, with each macro
-# counted at the specification's 2.0 mW of an active 256x128 memory. All
-# twelve count as active, as in a memory test, so that the drop bounds both
-# the workload and the memory test activity.
+# Power on the phase of the densest convolution run in which every lane is
+# busy, leaving out the weight load and the bank set-up. Each macro counts
+# the specification's 2.0 mW of an active 256x128 memory. All twelve count
+# as active, as in a memory test, so that the drop bounds both the workload
+# and the memory test activity. The memory test drop is a run of its own,
+# with -D power_run=test=bist,seed=5 -D power_from=mbist_start_ns
+# -D power_to=mbist_end_ns, which measures the March C- run alone.
 [power]
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 macro_mw.fakeram_256x128 = 2.0
 
 # Outside shift, scan_in has no at-speed path (its false path makes it an

@@ -5,9 +5,13 @@ design = "designs/razorbill.json"
 
 [vars]
 build = "build"
-# The run whose activity gives power and drop: the densest workload, or
-# with -D power_run=... another, such as the memory test
+# The run whose activity gives power and drop, and the FIGURE lines that it
+# prints around its window: the densest workload, or with -D another, such
+# as the memory test. The window takes FIGURE names only, because a number
+# set here reaches from_ns and to_ns as text, which the power check refuses.
 power_run = "test=workload"
+power_from = "dense_start_ns"
+power_to = "dense_end_ns"
 # The partition's sign-off report, whose power each copy counts, or with
 # -D partition_report=... that of a run on another activity
 partition_report = "build/signoff/conv_partition/report.json"
@@ -50,13 +54,21 @@ lib = { slow = "$build/conv_partition/views/conv_partition_ss.lib", typical = "$
 report = "$partition_report"
 
 # Power on the densest workload, every lane busy while ingest runs at full
-# rate, with each memory at the specification's power of an active one
-# (2.0 mW for a 256x128, 0.7 mW for a 256x32). All count as active, as in
-# a memory test, so that the drop bounds both the workload and the memory
-# test activity. Each partition counts its own run's power. The supply is
-# fed at the bumps (signoff/razorbill.bumps.toml).
+# rate. The window runs from the end of the close, when ev_ready rises, to
+# the frame's last output beat, so it holds the passes under full-rate
+# ingest and leaves out the set-up, the first frame's ingest and the close.
+# Each memory counts the specification's power of an active one (2.0 mW for
+# a 256x128, 0.7 mW for a 256x32). All count as active, as in a memory
+# test, so that the drop bounds both the workload and the memory test
+# activity. Each partition counts its own run's power. The memory test drop
+# is a run of its own, with -D power_run=test=mbist
+# -D power_from=mbist_start_ns -D power_to=mbist_end_ns and the report of
+# the partition's memory test run as partition_report. The supply is fed at
+# the bumps (signoff/razorbill.bumps.toml).
 [power]
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_256x32 = 0.7
 

@@ -165,6 +165,7 @@ module conv_partition_tb;
   int staged_words = 8;
   int mixed_sites = 40;
   int sustained_sites = 64;
+  int dense_sites = 64;
   int mixed_requests = 2000;
   int sanity_copies = 64;
   int sanity_sites = 6;
@@ -196,6 +197,10 @@ module conv_partition_tb;
   int            sums_clamped = 0;
   string         test_name;
   int            seed = 1;
+
+  // Power windows
+  realtime       dense_start_ns = 0.0;
+  realtime       march_start_ns = 0.0;
 
   function automatic void finish_bench();
     if (errors == 0)
@@ -550,7 +555,8 @@ module conv_partition_tb;
   endfunction
 
   // Issue each row and wait out its pair, gathering from the other bank meanwhile
-  task automatic send_site(site_t site, int extra_gap_max, int gather_percent, bit gather_bank);
+  task automatic send_site(site_t site, int extra_gap_max, int gather_percent, bit gather_bank,
+                           bit gather_with_row = 1'b0);
     feat_check_t item;
     int          gap;
 
@@ -575,7 +581,7 @@ module conv_partition_tb;
         bank_data[site.bank][site.site] = item.data;
         bank_known[site.bank][site.site] = 1'b1;
       end
-      if ($urandom_range(0, 99) < gather_percent)
+      if (gather_with_row || $urandom_range(0, 99) < gather_percent)
         gather_known(gather_bank);
 
       gap = PAIR_CYCLES - 1;
@@ -685,6 +691,23 @@ module conv_partition_tb;
       send_site(site, 12, 40, 1'b1);
     end
     wait_checks();
+
+    // Keep every lane busy, with rows exactly one pair apart and one gather
+    // for each as in a pass of the top. Power is measured over this phase.
+    $display("conv: %0d sites into bank B with every lane busy", dense_sites);
+    fork
+      begin
+        do @(posedge clk); while (row_valid !== 1'b1);
+        dense_start_ns = $realtime;
+      end
+    join_none
+    for (int n = 0; n < dense_sites; n++) begin
+      site = random_site($urandom_range(1, KERNEL), $urandom_range(0, SITES - 1), 1'b1);
+      send_site(site, 0, 0, 1'b0, 1'b1);
+    end
+    wait_checks();
+    $display("FIGURE dense_start_ns %0.3f", dense_start_ns);
+    $display("FIGURE dense_end_ns %0.3f", $realtime);
     check_banks("conv");
     $display("conv: %0d of %0d outputs between 0 and 127", outputs_between, outputs_total);
   endtask
@@ -1024,13 +1047,27 @@ module conv_partition_tb;
     idle(4);
     clear_flags();
 
+    // Run March C- from the edge of its first command
     traffic_on = !fault;
+    fork
+      begin
+        do @(posedge clk); while (bist_en !== 1'b1);
+        march_start_ns = $realtime;
+      end
+    join_none
     for (int background = 0; background < backgrounds; background++) begin
       $display("%s: March C- with background %0d", test_name, background);
       march(background);
     end
     traffic_on = 1'b0;
-    idle(12);
+
+    // End the power window once the last read is compared
+    idle(4);
+    if (!fault) begin
+      $display("FIGURE mbist_start_ns %0.3f", march_start_ns);
+      $display("FIGURE mbist_end_ns %0.3f", $realtime);
+    end
+    idle(8);
     $display("%s: bist_fail %b, expected %b", test_name, bist_fail, expected);
     if (bist_fail !== expected)
       fail($sformatf("bist_fail is %b after March C-, expected %b", bist_fail, expected));

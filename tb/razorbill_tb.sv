@@ -346,8 +346,9 @@ module razorbill_tb;
 
   // Output checks
 
-  longint slice0_cycle[$];
-  int     measure_frame = -1;
+  longint  slice0_cycle[$];
+  int      measure_frame = -1;
+  realtime last_beat_time = 0.0;
 
   function automatic void consume(out_beat_t beat);
     bit keep[$];
@@ -384,6 +385,7 @@ module razorbill_tb;
     if (beat.last) begin
       out_frames++;
       out_frame_beats = 0;
+      last_beat_time = $realtime;
     end
   endfunction
 
@@ -556,8 +558,9 @@ module razorbill_tb;
 
   // TAP driver
 
-  longint tap_fall_cycle = 0;
-  longint tap_rise_cycle = 0;
+  longint  tap_fall_cycle = 0;
+  longint  tap_rise_cycle = 0;
+  realtime tap_fall_time = 0.0;
 
   initial begin
     tms = 1'b1;
@@ -567,6 +570,7 @@ module razorbill_tb;
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
     tap_fall_cycle = core_cycle;
+    tap_fall_time = $realtime;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
@@ -602,8 +606,10 @@ module razorbill_tb;
 
   // Shift a data register from Run-Test/Idle, noting the core cycles of the
   // Capture-DR and Update-DR edges
-  longint update_cycle = 0;
-  longint capture_cycle = 0;
+  longint  update_cycle = 0;
+  longint  capture_cycle = 0;
+  realtime update_time = 0.0;
+  realtime capture_time = 0.0;
 
   task automatic tap_dr(input logic [255:0] bits_in, input int count, output logic [255:0] bits_out);
     logic unused;
@@ -612,6 +618,7 @@ module razorbill_tb;
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     capture_cycle = tap_rise_cycle;
+    capture_time = $realtime;
     for (int i = 0; i < count; i++) begin
       tap_step(i == count - 1, bits_in[i], bits_out[i]);
       check(!$isunknown(bits_out[i]), "tdo is unknown in Shift-DR");
@@ -619,6 +626,7 @@ module razorbill_tb;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     update_cycle = tap_fall_cycle;
+    update_time = tap_fall_time;
   endtask
 
   task automatic mbist_write(logic value);
@@ -636,12 +644,15 @@ module razorbill_tb;
   endtask
 
   // Start a run: write 0, then 1
-  longint mbist_start_cycle = 0;
+  longint  mbist_start_cycle = 0;
+  realtime mbist_start_time = 0.0;
+  realtime mbist_busy_time = 0.0;
 
   task automatic mbist_start();
     mbist_write(1'b0);
     mbist_write(1'b1);
     mbist_start_cycle = update_cycle;
+    mbist_start_time = update_time;
     model_memory_test();
   endtask
 
@@ -650,12 +661,14 @@ module razorbill_tb;
     logic [255:0] bits;
     longint last_busy;
     last_busy = mbist_start_cycle;
+    mbist_busy_time = mbist_start_time;
     tap_load(IR_MBIST_STATUS);
     forever begin
       tap_dr('0, 1, bits);
       if (bits[0] === 1'b1)
         break;
       last_busy = capture_cycle;
+      mbist_busy_time = capture_time;
       if (capture_cycle - mbist_start_cycle > 40000) begin
         fail("memory test not done 40,000 core cycles after its start");
         break;
@@ -960,6 +973,10 @@ module razorbill_tb;
     int frame_two[$];
     int stalls;
     int taken_before;
+    realtime overlap_start = 0.0;
+    realtime overlap_ns;
+    int overlap_taken;
+    int overlap_stalls;
 
     // Center and horizontal neighbors, three passes. Pass 3 reads bank A,
     // which pass 2 wrote, for sites 0 to 1,023 in every partition.
@@ -1042,6 +1059,19 @@ module razorbill_tb;
       frame_two.push_back(position_key(x, y));
       frame_two.push_back(position_key(x + 1, y));
     end
+
+    // The close holds ev_ready low. From its rise to the frame's last beat
+    // the passes run while the next frame arrives at full rate, and the power
+    // check measures that overlap.
+    fork
+      begin
+        wait (ev_ready === 1'b0);
+        @(posedge ev_ready);
+        overlap_start = $realtime;
+        overlap_taken = accepted;
+        overlap_stalls = ready_low_offered;
+      end
+    join_none
     while (out_frames == measure_frame) begin
       while (send_q.size() < 8) begin
         int key = frame_two[$urandom_range(frame_two.size() - 1)];
@@ -1051,6 +1081,18 @@ module razorbill_tb;
     end
     $display("workload: frame output done at core cycle %0d, %0d events of the next frame taken meanwhile",
              core_cycle, accepted - taken_before);
+
+    // Check that every link cycle of the overlap took an event
+    overlap_ns = last_beat_time - overlap_start;
+    check(overlap_start > 0.0 && overlap_ns > 0.0, "workload: ev_ready did not rise after the close");
+    check(ready_low_offered == overlap_stalls,
+          $sformatf("workload: ev_ready low for %0d offered link cycles while the passes ran",
+                    ready_low_offered - overlap_stalls));
+    $display("workload: passes under full-rate ingest for %0.1f ns (%0d core cycles), %0d events taken, %0d pairs in %0d passes",
+             overlap_ns, longint'(overlap_ns / period_ns), accepted - overlap_taken,
+             pair_total * (int'(cands[0].passes) + 1), int'(cands[0].passes) + 1);
+    $display("FIGURE dense_start_ns %0.3f", overlap_start);
+    $display("FIGURE dense_end_ns %0.3f", last_beat_time);
 
     // Pair spacing from the first beat of each site
     if (slice0_cycle.size() != pairs_of_site.size()) begin
@@ -1243,6 +1285,13 @@ module razorbill_tb;
     mbist_start();
     finish_mbist("mbist", '0, upper);
     $display("FIGURE mbist_cycles %0d", upper);
+
+    // Measure power from the Update-DR that starts the run to the last status
+    // capture that reads busy. The done flag reaches the TAP through a
+    // synchronizer, so that capture is nearer the end of the run than the one
+    // that reads done.
+    $display("FIGURE mbist_start_ns %0.3f", mbist_start_time);
+    $display("FIGURE mbist_end_ns %0.3f", mbist_busy_time);
 
     // A core reset with the request left at 1 must not start a run, so
     // ingest keeps full rate and a frame comes out right
