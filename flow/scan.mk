@@ -79,13 +79,52 @@ scan-cases: $(SCAN_SOURCES) $(wildcard $(SCAN_CASES)/*) scripts/scan_description
 	  { cat $(BUILD)/scan_cases/description.log; echo "scan case: description failed otherwise"; exit 1; }
 	@echo "scan case: description failed as expected"
 
-# Description of the chains and the TAP, from the chain files of both levels
+# Description of the chains, the TAP and the memory test, from the chain
+# files and final layouts of both levels. Name the layouts in
+# SCAN_DESCRIPTION_LABEL when they come from another commit than the one
+# checked out.
+SCAN_DESCRIPTION_LABEL ?= final layouts of commit $(shell git rev-parse --short=7 HEAD)
+
 .PHONY: scan-description
-scan-description: $(BUILD)/razorbill/5_stitch.odb $(BUILD)/conv_partition/5_stitch.odb scripts/scan_description.py
-	@echo "scan description: chain files of $(BUILD)"
-	@$(PYTHON) scripts/scan_description.py --top-chains $(BUILD)/razorbill/scan_chains.txt \
-	  --partition-chains $(BUILD)/conv_partition/scan_chains.txt \
+scan-description: $(BUILD)/razorbill/final.odb $(BUILD)/conv_partition/final.odb scripts/scan_description.py
+	@echo "scan description: $(SCAN_DESCRIPTION_LABEL), from $(BUILD)"
+	@$(PYTHON) scripts/scan_description.py --label "$(SCAN_DESCRIPTION_LABEL)" \
+	  --top-chains $(BUILD)/razorbill/scan_chains.txt --partition-chains $(BUILD)/conv_partition/scan_chains.txt \
+	  --top-def $(BUILD)/razorbill/final.def --partition-def $(BUILD)/conv_partition/final.def \
 	  --rst doc/scan_description.rst --csv doc/scan_chains.csv
+
+# The description must refuse top RTL whose voxel and rulebook fail flags
+# are swapped against the interface specification, and top RTL whose voxel
+# fail flags are left unconnected. Both stop at the fail bits, before the
+# chain files are read.
+SCAN_DESCRIPTION_CASES := tests/cases/scan_description
+SCAN_DESCRIPTION_SWAPPED_LINE := fail bit 8: the RTL packs u_rulebook.g_bank[0].u_ram.u_macro
+SCAN_DESCRIPTION_UNCONNECTED_LINE := bit 8 of bist_fail in razorbill comes from no macro
+
+# $(call scan_description_case,NAME,EXPECTED)
+define scan_description_case
+@echo "scan description case: $(1), expecting '$(2)'"
+@mkdir -p $(BUILD)/scan_cases/description_$(1)
+@sed -f $(SCAN_DESCRIPTION_CASES)/$(1).sed rtl/razorbill.sv > $(BUILD)/scan_cases/description_$(1)/razorbill.sv
+@if cmp -s rtl/razorbill.sv $(BUILD)/scan_cases/description_$(1)/razorbill.sv; then \
+  echo "scan description case: $(1), the patch changed nothing"; exit 1; \
+fi
+@if $(PYTHON) scripts/scan_description.py --top-rtl $(BUILD)/scan_cases/description_$(1)/razorbill.sv \
+  --top-chains $(SCAN_CASES)/scan_mini_chains.txt --partition-chains $(SCAN_CASES)/scan_mini_chains.txt \
+  --rst $(BUILD)/scan_cases/description_$(1)/description.rst --csv $(BUILD)/scan_cases/description_$(1)/chains.csv \
+  > $(BUILD)/scan_cases/description_$(1)/run.log 2>&1; then \
+  cat $(BUILD)/scan_cases/description_$(1)/run.log; echo "scan description case: $(1) passed the check"; exit 1; \
+fi
+@grep -qF '$(2)' $(BUILD)/scan_cases/description_$(1)/run.log || \
+  { cat $(BUILD)/scan_cases/description_$(1)/run.log; echo "scan description case: $(1) failed otherwise"; exit 1; }
+@tail -n 1 $(BUILD)/scan_cases/description_$(1)/run.log
+@echo "scan description case: $(1) failed as expected"
+endef
+
+.PHONY: scan-description-cases
+scan-description-cases: scripts/scan_description.py rtl/razorbill.sv $(wildcard $(SCAN_DESCRIPTION_CASES)/*)
+	$(call scan_description_case,swapped_fail_bits,$(SCAN_DESCRIPTION_SWAPPED_LINE))
+	$(call scan_description_case,unconnected_fail_bits,$(SCAN_DESCRIPTION_UNCONNECTED_LINE))
 
 # The top's bench on the final netlists of the top and its four partitions:
 # every run under "bench" in designs/razorbill.json, or those named in

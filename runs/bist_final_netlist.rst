@@ -4,12 +4,12 @@ Memory test of all 64 macros on the final netlists
 On the final netlists of the top and the partitions together
 ------------------------------------------------------------
 
-From ``make BUILD=build/p6 THREADS=2 razorbill-netlist-sim`` at commit
-0dc58f6, on the R09 build: the final netlists of the top (808592e) and of
-the partition (bfbcffc), all four copies, with the cell models' registers
-switching at their clock edge and no other delay, from an all-X start.
-The mbist run as the simulator printed it (the simulator's own lines are
-left out):
+The final-netlist bench of ``make signoff`` at commit 897a914
+(``razorbill-netlist-sim`` at 10 threads, from 09:49:52 to 09:50:59 UTC)
+ran on the final layouts of commit 897a914: the top's final netlist with
+the partition's final netlist in all four partition instances, both written
+from the final layouts at 09:17 UTC. The mbist run as the bench printed
+it:
 
 .. code-block:: text
 
@@ -19,6 +19,8 @@ left out):
    mbist: every opcode's register length checked
    mbist: memory test done between 20445 and 20607 core cycles after its start
    FIGURE mbist_cycles 20607
+   FIGURE mbist_start_ns 10740.000
+   FIGURE mbist_end_ns 25890.000
    mbist: core reset with the request left at 1
    mbist: memory test started under back-pressure
    mbist: test reset with tck stopped during the run
@@ -26,8 +28,18 @@ left out):
    mbist: 3985 beats taken, 281 output beats in 2 frames checked, 0 errors
    BENCH PASS
 
-The mbist_fault run, with the stuck bit forced in the third partition's
-final netlist:
+The memory test was done between 20,445 and 20,607 core cycles after the
+Update-DR that started it, which is 69% of the specification's limit of
+30,000. The bench also bounds the run at 20,500 core cycles (10 operations
+a word over 256 words and 8 backgrounds, and 20 of its own). The last
+status read that still gave done 0, less three TCK cycles for the crossing
+of done, came within that bound. After done the bench shifted out
+``MBIST_STATUS`` and compared all 64 fail bits with 0 in four states, so an
+X would have failed as well. The log does not print the bits. Any
+difference counts as an error, and the run ended with 0 errors, so every
+fail bit read 0 on the good macros.
+
+The mbist_fault run, with a fault in one macro model:
 
 .. code-block:: text
 
@@ -40,11 +52,82 @@ final netlist:
    mbist_fault: 0 beats taken, 0 output beats in 0 frames checked, 0 errors
    BENCH PASS
 
-All six runs of the bench passed on these netlists, in 3 min 55 s at two
-threads, and each printed the same lines and figures as on the RTL.
+Data bit 77 of weight macro 1 of partition 2 read stuck at 1. That macro
+has fail bit 41 (16 + 12 x 2 + 1), as the fail bit table in Scan chains,
+test access port and memory test (Memory test fail bits) gives it. A status
+read 3,000 core cycles into the run gave done 0 and every fail bit 0. After
+done the bench compared all 64 bits with 1 at bit 41 and 0 elsewhere, and
+the run passed, so the fault was found at its own bit alone.
+
+The other four runs ended as follows, and the step ended with
+``netlist simulation: 6 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Last line before the pass
+     - Simulated
+   * - workload
+     - ``23074 beats taken, 4336 output beats in 2 frames checked, 0 errors``
+     - 81.3 us in 26 s
+   * - resets
+     - ``1477 beats taken, 629 output beats in 31 frames checked, 0 errors``
+     - 42.7 us in 10 s
+   * - review_ingest
+     - ``5624 beats taken, 155 output beats in 6 frames checked, 0 errors``
+     - 22.0 us in 6 s
+   * - review_conv
+     - ``12398 beats taken, 556 output beats in 11 frames checked, 0 errors``
+     - 53.5 us in 11 s
+
+Each of the six runs printed ``BENCH PASS``. Against the earlier layout
+(R09), the figures are unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R09 layout, at 0dc58f6
+     - Final layouts of 897a914
+   * - mbist, done after its start (core cycles)
+     - 20,445 to 20,607
+     - 20,445 to 20,607
+   * - mbist_fault, done after its start (core cycles)
+     - 20,419 to 20,581
+     - 20,419 to 20,581
+   * - Fail bits of the good macros
+     - all 0
+     - all 0
+   * - Fault in weight macro 1 of partition 2
+     - bit 41 alone
+     - bit 41 alone
+   * - Runs passed
+     - 6 of 6
+     - 6 of 6
+   * - Time of the six runs
+     - 3 min 55 s at 2 threads
+     - 1 min 7 s at 10 threads
+
+What the simulation leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell delays are left out. Every register switches at its clock edge with
+no other delay, and the cells' timing arcs are off, so the runs check
+function and cycle counts and leave timing to the sign-off's timing checks.
+Start states are covered by an all-X start only. No run started from random
+or all-one register values on these netlists. The macros are the bench's
+behavioral models, and the stuck bit is forced in such a model, not in the
+layout.
 
 On the final netlist of the top, partitions as RTL
 --------------------------------------------------
+
+This section refers to the earlier layout (R09), not to the final layouts
+of commit 897a914. It will be replaced by the gate-level check of the
+current sign-off run, which has not yet run on these layouts.
 
 From the gate-level check (gatesim) of the sign-off run of R09, on the
 final netlist of the top at commit 808592e, with each partition simulated as
