@@ -112,22 +112,43 @@ specification gives for the drop analysis.
 Timing views
 ------------
 
-The Liberty views are written from the functional constraints
-(``func``) of the final layout, with the clock tree built and propagated
-and the parasitics of ``razorbill.spef`` read. They leave out the
-constraints' driving cells, because a timing model would count the clock
-port's driver into every arc. Units are ps and fF.
+Each level has a functional and a shift set of Liberty views, written
+from the final layout with the clock tree built and propagated and the
+parasitics of its SPEF read. Every view is written in a session of its
+own with one corner loaded, from its mode's constraints without their
+driving cells, because a timing model would count the clock port's driver
+into every arc. Units are ps and fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Views
+     - Written from
+     - Use them for
+   * - ``razorbill_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``func``
+     - ``func``, ``capture`` and ``mbist``
+   * - ``razorbill_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+     - ``shift``
+     - ``shift``
+
+The functional views serve capture too, because the capture constraints
+differ from the functional ones only in ``test_mode``, which gates
+``scan_out`` alone, and capture does not time ``scan_out``. The memory test
+constraints hold more registers constant than the functional ones, so a
+functional view holds every arc that ``mbist`` needs, and some that it
+does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
      - Conditions
-   * - ``razorbill_ss.lib``
+   * - ``_ss``
      - 0.63 V, 100 C: the corner of the 741 ps target
-   * - ``razorbill_tt.lib``
+   * - ``_tt``
      - 0.70 V, 25 C
-   * - ``razorbill_ff.lib``
+   * - ``_ff``
      - 0.77 V, 0 C: the hold corner
 
 Each view carries the clock insertion of ``clk``, ``link_clk`` and ``tck``
@@ -137,13 +158,48 @@ build the core clock's insertion at the registers is 491.0 ps at SS with
 32.7 ps of skew (the flow's final report), and the port budgets count from
 the mean arrival (the specification, section Timing budgets).
 
+In the functional views ``scan_out``, ``scan_en`` and ``test_mode`` have
+no arcs, and of the ``scan_in`` pins only the eight of the top's own chains
+have any. The shift views have setup and hold arcs on all 56 ``scan_in``
+pins and on ``scan_en``, and a clock arc on all 56 ``scan_out`` pins. The
+top's shift views are written with the partition's shift views linked in
+its four copies, so the 48 chains of the partitions get their arcs through
+them. The setup arc of a partition chain's ``scan_in`` holds the path
+through the chain's entry lockup latch, open, to its first flip-flop,
+because that path binds when the data arrive while the latch is open. Its
+``scan_out`` leaves the exit lockup latch on the falling edge of ``clk``.
+With ``scan_en`` free, as in the shift constraints, the shift views also
+time the capture pulses at the shift period.
+
+``make razorbill-shift-views`` checks the partition's shift view against
+flat timing. It times the top in shift mode at SS once on the view and
+once flat, as ``make razorbill-flat-timing`` does, and compares the setup
+and hold paths at the 48 scan inputs and 48 scan outputs that reach the
+partitions. On each path it takes the time that the partition side sets at
+the top's port, which is the required time at a ``scan_in`` and the arrival
+at a ``scan_out``, and fails where the view and the flat run differ by more
+than 10 ps. The smallest view fault it has to catch here is a hold buffer
+lost from a scan input, 21 ps at SS for the smallest one on these paths,
+so the bound is under half of that, and it is well above the 2.7 ps by
+which the view differed at most in run R13. The slacks at the top's scan
+ports differ by more (up to 33 ps in R13), because the scan ports' budgets
+count from the mean clock arrival at the registers. A run on the views
+takes that mean over the top's own registers, and a flat run over the
+partitions' registers too.
+
 What the views leave out:
 
-- The test modes. ``scan_out``, ``scan_en`` and ``test_mode`` have no arcs,
-  and of the ``scan_in`` pins only the eight of the top's own chains have
-  any. Time ``shift``, ``capture`` and ``mbist`` at the chip on the
-  netlists and SPEF of both levels, as ``make razorbill-flat-timing``
-  does; its run on the R09 build had no negative slack in any mode.
+- Flat timing of the test modes. The shift views were compared with flat
+  timing at SS alone, so time shift hold at FF on the netlists and SPEF of
+  both levels, as ``make razorbill-flat-timing`` does; its run on the R09
+  build had no negative slack in any mode. Time the scan ports there
+  against your own budgets too, since their slacks depend on where those
+  budgets count from.
+- Exceptions that name ``-through`` or ``-to`` pins. The view writer leaves
+  them out and warns that an arc may then be too tight. In the functional
+  views this concerns the bound of 10 ns on the ``scan_in`` pins of the
+  top's own chains. The shift constraints have no such exception on a port
+  path.
 - The crossings. Every crossing inside the block is bounded by
   ``set_max_delay -ignore_clock_latency`` (the specification, section
   Clocks, resets and modes) and stays inside it; each view's arcs count

@@ -35,10 +35,12 @@ razorbill_ROUTING := M2-M7
 razorbill_SCAN_SKIP := u_tap.* u_*_reset.sync_q* *_sync.stage_q*[[]0*
 
 # The partition, read by its LEF and its timing view of each corner, and
-# merged into the top's GDS
+# merged into the top's GDS. The top's own shift views link the partition's
+# shift views, so they are written again after the partition's.
 razorbill_BLOCKS := conv_partition
 razorbill_PARTITION := $(BUILD)/conv_partition/$(BLOCK_VIEWS)
 $(BUILD)/razorbill/final.gds: $(BUILD)/conv_partition/final.gds
+$(BUILD)/razorbill/views/done: $(BUILD)/conv_partition/views/done
 
 # The top's chains each hold registers of both clocks, which the shared
 # stitch does not balance, so the top stitches with its own script
@@ -131,6 +133,57 @@ $(BUILD)/razorbill/reports/flat_timing.txt: $(BUILD)/razorbill/final.odb $(BUILD
 
 .PHONY: razorbill-flat-timing
 razorbill-flat-timing: $(BUILD)/razorbill/reports/flat_timing.txt
+
+# The partition's shift view against flat timing, on the scan paths through
+# the partitions' pins: the top in shift mode at SS, once on the view and
+# once flat. The time that the far side sets at the port (the required time
+# at a scan_in, the arrival at a scan_out) gives the view's own error. The
+# rest of a slack difference comes from the budgets of the scan ports,
+# which count from the mean clock arrival at the registers, taken over the
+# partitions' registers too in the flat run. The step fails where the view's
+# error exceeds razorbill_VIEW_BOUND ps (hand-off for chip integration,
+# Timing views). The flat session rewrites the flat timing step's shift
+# reports at SS with the same figures.
+razorbill_VIEW_BOUND := 10
+razorbill_SHIFT_LEF := $(LEF_TECH) $(LEF_CELLS) $(foreach macro,$(razorbill_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The flat session compares. It expects setup and hold at the scan_in and
+# the scan_out of every chain of the four partitions. The case below names
+# another view and report.
+razorbill_SHIFT_VIEW := $(BUILD)/conv_partition/views/conv_partition_shift_ss.lib
+razorbill_SHIFT_REPORT := $(BUILD)/razorbill/reports/shift_views
+razorbill_SHIFT_LOG = $(BUILD)/razorbill/logs/$(notdir $(razorbill_SHIFT_REPORT))
+
+$(razorbill_SHIFT_REPORT).txt: $(BUILD)/razorbill/final.odb $(BUILD)/conv_partition/final.odb \
+    $(BUILD)/conv_partition/views/done flow/razorbill/flat_timing.tcl flow/razorbill/shift_views.tcl $(wildcard constraints/razorbill/*.sdc)
+	@mkdir -p $(BUILD)/razorbill/logs $(BUILD)/razorbill/reports
+	@echo "[razorbill] shift views: the top on $(razorbill_SHIFT_VIEW)"
+	@LEVEL_DIR=$(BUILD)/razorbill TIMING=view PATHS_REPORT=$(razorbill_SHIFT_REPORT)_view.txt \
+	  LIBERTY="$(call flat_liberty,SS) $(razorbill_SHIFT_VIEW)" \
+	  LEF="$(razorbill_SHIFT_LEF) $(BUILD)/conv_partition/views/conv_partition.lef" \
+	  $(call run_layout,flow/razorbill/shift_views.tcl,$(razorbill_SHIFT_LOG)_view.log)
+	@echo "[razorbill] shift views: the top flat"
+	@LEVEL_DIR=$(BUILD)/razorbill BLOCK_DIR=$(BUILD)/conv_partition MODE=shift CORNER=ss TIMING=flat \
+	  PATHS_REPORT=$(razorbill_SHIFT_REPORT)_flat.txt VIEW_REPORT=$(razorbill_SHIFT_REPORT)_view.txt \
+	  TABLE=$@.part BOUND=$(razorbill_VIEW_BOUND) BOUNDARY_PATHS=$$((4 * 2 * 2 * $(conv_partition_CHAINS))) \
+	  LIBERTY="$(call flat_liberty,SS)" LEF="$(razorbill_SHIFT_LEF)" \
+	  $(call run_layout,flow/razorbill/shift_views.tcl,$(razorbill_SHIFT_LOG)_flat.log)
+	@mv $@.part $@
+	@cat $@
+
+.PHONY: razorbill-shift-views razorbill-shift-views-cases
+razorbill-shift-views: $(razorbill_SHIFT_REPORT).txt
+
+# The comparison must fail on the partition's typical shift view in place of
+# its slow one
+razorbill-shift-views-cases:
+	@echo "shift views case: $(BUILD)/conv_partition/views/conv_partition_shift_tt.lib at SS must fail"
+	@if $(MAKE) --no-print-directory $(BUILD)/razorbill/reports/shift_views_case.txt \
+	  razorbill_SHIFT_VIEW=$(BUILD)/conv_partition/views/conv_partition_shift_tt.lib \
+	  razorbill_SHIFT_REPORT=$(BUILD)/razorbill/reports/shift_views_case > $(BUILD)/shift_views_case.log 2>&1; then \
+	  cat $(BUILD)/shift_views_case.log; echo "shift views case: passed the check"; exit 1; fi
+	@grep -q "the view's own error exceeds" $(BUILD)/shift_views_case.log || { cat $(BUILD)/shift_views_case.log; exit 1; }
+	@echo "shift views case: failed as expected, $$(grep -o '[0-9]* paths where .*' $(BUILD)/shift_views_case.log)"
 
 # The bump check must fail on the feed points of another die, on a pad with
 # a strap missing, and on M9 supply wiring that it cannot read

@@ -161,5 +161,6 @@ Records:
 - `R10: the top signed off, and its bench on the final netlists <r10_top_signoff.rst>`_
 - `R11: the CI run from a clean clone on a new machine <r11_ci_new_machine.rst>`_
 - `R12: both levels' whole sign-off runs on the clean-clone build <r12_whole_signoff_clean_build.rst>`_
+- `R13: timing views for the shift mode, checked against flat timing <r13_shift_views.rst>`_
 - `R15: unit sizes at synthesis from the repository <r15_unit_sizes.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

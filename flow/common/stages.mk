@@ -264,12 +264,22 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout_stage,final)
 	$(call stage_reports,final,final,spef)
 
-# Timing views of the final layout, one session a corner, because a view
-# written with several corners loaded takes the slow clock to output
+# Timing views of the final layout, one session a mode and corner, because a
+# view written with several corners loaded takes the slow clock to output.
+# The functional views serve every mode but shift. A shift view links the
+# blocks' shift views, so that scan paths through them get their arcs.
 $(BUILD)/%/views/done: $(BUILD)/%/final.odb flow/common/view.tcl $(backend_scripts) $(session) $$(level_sdc)
 	@for corner in ss tt ff; do \
-	  echo "[$*] view: $$corner"; \
-	  $(level_env) CORNERS=$$corner $(call run_layout,flow/common/view.tcl,$(BUILD)/$*/logs/view_$$corner.log); \
+	  echo "[$*] view: func $$corner"; \
+	  $(level_env) VIEW_MODE=func CORNERS=$$corner \
+	    $(call run_layout,flow/common/view.tcl,$(BUILD)/$*/logs/view_$$corner.log); \
+	done
+	@for corner in ss tt ff; do \
+	  echo "[$*] view: shift $$corner"; \
+	  $(level_env) VIEW_MODE=shift CORNERS=$$corner \
+	    LIBERTY="$(call corner_liberty,SS,shift_ss)" LIBERTY_TT="$(call corner_liberty,TT,shift_tt)" \
+	    LIBERTY_FF="$(call corner_liberty,FF,shift_ff)" \
+	    $(call run_layout,flow/common/view.tcl,$(BUILD)/$*/logs/view_shift_$$corner.log); \
 	done
 	@touch $@
 
