@@ -748,6 +748,10 @@ module razorbill_tb;
   endtask
 
   task automatic power_on_reset();
+    // Hold the design's own assertions off until the resets have reached
+    // every register: from a random start the reset synchronizers keep
+    // their start state for a few edges, and so does the logic behind them
+    $assertoff;
     rst_n = 1'b0;
     link_rst_n = 1'b0;
     trst_n = 1'b0;
@@ -755,6 +759,7 @@ module razorbill_tb;
     scan_en = 1'b0;
     scan_in = '0;
     #(100.0);
+    $asserton;
     checks_on = 1'b1;
     model_start();
     trst_n = 1'b1;
