@@ -3,12 +3,11 @@
 # Extra flags of both whole sign-off runs, such as --release
 SIGNOFF_FLAGS ?=
 
-# The layouts, the project's checks on them, then the whole sign-off run of
-# each level. The checks come first because they take minutes and the
-# sign-off runs about two hours.
+# Checks of the final layouts, which come before the two sign-off runs
+# because they take minutes and the runs about two hours
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),$(level)-floorplan-check $(level)-final-check $(level)-final-vtmix) \
   razorbill-bumps-check fourstate $(addsuffix -scan-shift,$(LEVELS)) razorbill-flat-timing \
-  razorbill-netlist-sim $(addsuffix -final-figures,$(LEVELS))
+  razorbill-shift-views razorbill-netlist-sim $(addsuffix -final-figures,$(LEVELS))
 
 # Make them in the order given. As pattern targets under the flow's
 # .SECONDARY they would be intermediate, and make would put them off.
