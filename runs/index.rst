@@ -162,5 +162,6 @@ Records:
 - `R11: the CI run from a clean clone on a new machine <r11_ci_new_machine.rst>`_
 - `R12: both levels' whole sign-off runs on the clean-clone build <r12_whole_signoff_clean_build.rst>`_
 - `R13: timing views for the shift mode, checked against flat timing <r13_shift_views.rst>`_
+- `R14: one try of stuck-at pattern generation on the partition <r14_atpg.rst>`_
 - `R15: unit sizes at synthesis from the repository <r15_unit_sizes.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_
