@@ -627,8 +627,15 @@ only. The bump array has a 50 um pitch, with VDD and VSS alternating over
 the whole outline, keep-out included. Under it the top grid meshes M8 and
 M9 with a VDD and VSS pair every 5 um (1.5 um straps, 1.0 um apart), placed
 so that three straps of each net lie wholly under every 16 um pad. M7 pairs
-every 25 um carry the supply down to the cells' M6 straps and the
-partitions' M6 pins.
+(0.544 um straps, 0.072 um apart) about 2.3 um apart carry the supply down
+to the cells' M6 straps and the partitions' M6 pins. The drop analysis
+draws a partition's current from the middle of each of its supply pins, so
+a pair straddles the middle of each partition, with the ground and power
+straps 36 nm either side of it, and a whole number of pairs lies between
+the two partition columns. With the straps 0.116 um apart and 4.2 um
+pitch, the middle lay 0.07 to 0.09 um off the ground strap's vias, the
+analysis joined it to them over 0.37 um of the pin, and that short piece of
+M6 gave 5.3 mV of the 11.5 mV of ground drop at the east partitions.
 
 The static drop limit is 3% a rail at 1.25 times the power of the densest
 workload (every lane busy while ingest runs at full rate). Drop scales with

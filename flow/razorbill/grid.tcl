@@ -38,11 +38,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {fmod($first_column + $mesh_shift - $core_left, $mesh_pitch)}]
 
-# Add M7 pairs about 4.2 um apart, to carry the mesh down to the cells' M6
+# Add M7 pairs about 2.3 um apart, to carry the mesh down to the cells' M6
 # straps and the partitions' M6 pins. The drop analysis draws each
-# partition's current from the middle of its supply pins, so the pitch fits
-# a whole number of pairs between the partition columns, and a pair straddles
-# the middle of each partition.
+# partition's current from the middle of its supply pins, so a pair
+# straddles the middle of each partition, with a whole number of pairs
+# between the partition columns.
 set partition_middles {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "conv_partition"} {
@@ -53,8 +53,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 set partition_middles [lsort -real -unique $partition_middles]
 set column_span [expr {[lindex $partition_middles end] - [lindex $partition_middles 0]}]
 set m7_width 0.544
-set m7_spacing 0.116
-set m7_pitch [expr {$column_span / round($column_span / 4.2)}]
+# The deck's least spacing for wide M7. With 0.116 the middle of a
+# partition's pins fell 0.07 to 0.09 um off the ground strap's vias, and the
+# analysis joined the middle to them over 0.37 um of pin: 5.3 mV of the
+# 11.5 mV of ground drop at the east partitions (R16).
+set m7_spacing 0.072
+# The pitch is a whole number of database units, since a pitch rounded to
+# them walked the pairs 36 nm off the east partitions' middle.
+set span_dbu [expr {round($column_span * $dbu)}]
+set m7_pitch ""
+for {set pairs [expr {int(ceil($column_span / 2.4))}]} {$pairs <= $column_span / 1.5} {incr pairs} {
+  if {$span_dbu % $pairs == 0} {
+    set m7_pitch [expr {$span_dbu / $pairs / double($dbu)}]
+    break
+  }
+}
+if {$m7_pitch eq ""} {
+  error "grid: no M7 pitch of 1.5 to 2.4 um in whole database units divides the $column_span um between partition columns"
+}
+puts "grid: M7 pairs $m7_pitch um apart"
 set m7_first [expr {[lindex $partition_middles 0] - ($m7_width + $m7_spacing) / 2 - $core_left}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset [expr {fmod($m7_first, $m7_pitch)}]
