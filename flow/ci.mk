@@ -107,12 +107,12 @@ ci-mutants-razorbill:
 ci-checks-conv_partition: ci-mutants-razorbill ci-flow-conv_partition
 	$(call ci_step,$@,$(CI_CHECK_THREADS),conv_partition-floorplan-check conv_partition-final-check \
 	  conv_partition-final-vtmix conv_partition-final-figures conv_partition-scan-shift conv_partition-equiv \
-	  conv_partition-handoff conv_partition-ci-early)
+	  conv_partition-clock-figures conv_partition-handoff conv_partition-ci-early)
 
 ci-checks-razorbill: ci-checks-conv_partition ci-flow-razorbill
 	$(call ci_step,$@,$(CI_CHECK_THREADS),razorbill-floorplan-check razorbill-final-check \
 	  razorbill-final-vtmix razorbill-final-figures razorbill-bumps-check razorbill-scan-shift \
-	  razorbill-netlist-sim razorbill-equiv razorbill-flat-timing razorbill-shift-views razorbill-handoff \
+	  razorbill-netlist-sim razorbill-equiv razorbill-flat-timing razorbill-shift-views razorbill-clock-figures razorbill-handoff \
 	  razorbill-ci-early)
 
 ci-cases: ci-checks-razorbill

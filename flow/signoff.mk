@@ -97,3 +97,21 @@ final-figures-cases: $(BUILD)/conv_partition/final.odb
 	$(call final_figures_case,no_skew,$(FINAL_FIGURES_CASES)/no_skew.txt,no skew column)
 	$(call final_figures_case,no_utilization,$(FINAL_FIGURES_CASES)/no_utilization.txt,no utilization)
 	$(call final_figures_case,no_fast,$(FINAL_FIGURES_CASES)/no_fast.txt,no row at ff)
+
+# Insertion and skew of every clock at the registers that it triggers, from
+# the final layout and parasitics in the functional constraints, one corner
+# a session. The flow's stage reports give the core clock alone.
+$(BUILD)/%/reports/clock_figures.txt: $(BUILD)/%/final.odb flow/common/clock_figures.tcl
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
+	@for corner in ss tt ff; do \
+	  echo "[$*] clock figures: $$corner"; \
+	  $(level_env) CORNERS=$$corner $(call run_layout,flow/common/clock_figures.tcl,$(BUILD)/$*/logs/clock_figures_$$corner.log) || exit 1; \
+	done
+	@{ echo "clock     edge  corner  registers  mean insertion (ps)  skew (ps)"; \
+	  cat $(foreach corner,ss tt ff,$(BUILD)/$*/reports/clock_figures_$(corner).txt); } > $@.part
+	@test $$(grep -c . $@.part) -gt 3 || { echo "clock figures: too few rows"; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+.PHONY: $(addsuffix -clock-figures,$(LEVELS))
+$(addsuffix -clock-figures,$(LEVELS)): %-clock-figures: $(BUILD)/%/reports/clock_figures.txt
