@@ -4,11 +4,12 @@ Memory test of all 64 macros on the final netlists
 On the final netlists of the top and the partitions together
 ------------------------------------------------------------
 
-The final-netlist bench of ``make signoff`` at commit 897a914
-(``razorbill-netlist-sim`` at 10 threads, from 09:49:52 to 09:50:59 UTC)
-ran on the final layouts of commit 897a914: the top's final netlist with
-the partition's final netlist in all four partition instances, both written
-from the final layouts at 09:17 UTC. The mbist run as the bench printed
+The final-netlist bench of ``make signoff`` at commit b456777 (run R16,
+``razorbill-netlist-sim`` at 12 threads, from 15:38:29 to 15:39:38 UTC)
+ran on the final layouts of commit b456777: the top's final netlist with
+the partition's final netlist in all four partition instances, written
+from the final layouts (the partition's of 13:29 UTC, the top's of 14:52
+UTC) at 15:37 UTC. The mbist run as the bench printed
 it:
 
 .. code-block:: text
@@ -71,45 +72,52 @@ The other four runs ended as follows, and the step ended with
      - Simulated
    * - workload
      - ``23074 beats taken, 4336 output beats in 2 frames checked, 0 errors``
-     - 81.3 us in 26 s
+     - 81.3 us in 31 s
    * - resets
      - ``1477 beats taken, 629 output beats in 31 frames checked, 0 errors``
-     - 42.7 us in 10 s
+     - 42.7 us in 12 s
    * - review_ingest
      - ``5624 beats taken, 155 output beats in 6 frames checked, 0 errors``
-     - 22.0 us in 6 s
+     - 22.0 us in 7 s
    * - review_conv
      - ``12398 beats taken, 556 output beats in 11 frames checked, 0 errors``
-     - 53.5 us in 11 s
+     - 53.5 us in 17 s
 
-Each of the six runs printed ``BENCH PASS``. Against the earlier layout
-(R09), the figures are unchanged:
+Each of the six runs printed ``BENCH PASS``. Against the earlier layouts,
+the figures are unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - R09 layout, at 0dc58f6
-     - Final layouts of 897a914
+     - Layouts of 897a914 (earlier top grid)
+     - Final layouts of b456777 (R16)
    * - mbist, done after its start (core cycles)
+     - 20,445 to 20,607
      - 20,445 to 20,607
      - 20,445 to 20,607
    * - mbist_fault, done after its start (core cycles)
      - 20,419 to 20,581
      - 20,419 to 20,581
+     - 20,419 to 20,581
    * - Fail bits of the good macros
+     - all 0
      - all 0
      - all 0
    * - Fault in weight macro 1 of partition 2
      - bit 41 alone
      - bit 41 alone
+     - bit 41 alone
    * - Runs passed
+     - 6 of 6
      - 6 of 6
      - 6 of 6
    * - Time of the six runs
      - 3 min 55 s at 2 threads
      - 1 min 7 s at 10 threads
+     - 1 min 9 s at 12 threads
 
 What the simulation leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,16 +133,14 @@ layout.
 On the final netlist of the top, partitions as RTL
 --------------------------------------------------
 
-This section refers to the earlier layout (R09), not to the final layouts
-of commit 897a914. It will be replaced by the gate-level check of the
-current sign-off run, which has not yet run on these layouts.
-
-From the gate-level check (gatesim) of the sign-off run of R09, on the
-final netlist of the top at commit 808592e, with each partition simulated as
-its RTL (as the sign-off command simulates a hardened block). The runs of
-the bench's mbist and mbist_fault tests from random start number 1 and from
-all ones, as the simulator printed them; the lines that the sign-off command
-adds for itself (SIGNOFF ...) and blank lines are left out.
+From the gate-level check (gatesim) of the top's whole sign-off run in
+R16, on the final netlist of the top at commit b456777, with each
+partition simulated as its RTL (as the sign-off command simulates a
+hardened block). The check ran the six bench runs from random starts 1 to
+3 and from all ones (24 runs) and passed its 12 items. The runs of the mbist and
+mbist_fault tests from random start number 1 and from all ones, as the
+simulator printed them; the lines that the sign-off command adds for itself
+(SIGNOFF ...) and blank lines are left out.
 
 run.test=mbist.seed1.log
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,16 +153,18 @@ run.test=mbist.seed1.log
    mbist: every opcode's register length checked
    mbist: memory test done between 20445 and 20607 core cycles after its start
    FIGURE mbist_cycles 20607
+   FIGURE mbist_start_ns 10740.000
+   FIGURE mbist_end_ns 25890.000
    mbist: core reset with the request left at 1
    mbist: memory test started under back-pressure
    mbist: test reset with tck stopped during the run
    mbist: core reset after the run with the link still offering
    mbist: 3985 beats taken, 281 output beats in 2 frames checked, 0 errors
    BENCH PASS
-   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - tb/razorbill_tb.sv:1819: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 61us; walltime 39.140 s; speed 1.713 us/s
-   - Verilator: cpu 35.652 s on 1 threads; allocated 13 MB
+   - Verilator: $finish at 61us; walltime 14.856 s; speed 4.117 us/s
+   - Verilator: cpu 14.836 s on 1 threads; allocated 12 MB
 
 run.test=mbist.ones.log
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,16 +177,18 @@ run.test=mbist.ones.log
    mbist: every opcode's register length checked
    mbist: memory test done between 20445 and 20607 core cycles after its start
    FIGURE mbist_cycles 20607
+   FIGURE mbist_start_ns 10740.000
+   FIGURE mbist_end_ns 25890.000
    mbist: core reset with the request left at 1
    mbist: memory test started under back-pressure
    mbist: test reset with tck stopped during the run
    mbist: core reset after the run with the link still offering
    mbist: 3985 beats taken, 281 output beats in 2 frames checked, 0 errors
    BENCH PASS
-   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - tb/razorbill_tb.sv:1819: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 61us; walltime 38.225 s; speed 1.711 us/s
-   - Verilator: cpu 35.700 s on 1 threads; allocated 13 MB
+   - Verilator: $finish at 61us; walltime 14.048 s; speed 4.353 us/s
+   - Verilator: cpu 14.032 s on 1 threads; allocated 12 MB
 
 mbist_fault, random start 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +203,7 @@ mbist_fault, random start 1
    mbist_fault: memory test done between 20419 and 20581 core cycles after its start
    mbist_fault: 0 beats taken, 0 output beats in 0 frames checked, 0 errors
    BENCH PASS
-   - tb/razorbill_tb.sv:1765: Verilog $finish
+   - tb/razorbill_tb.sv:1819: Verilog $finish
    - S i m u l a t i o n   R e p o r t: Verilator 5.046 2026-02-28
-   - Verilator: $finish at 18us; walltime 10.661 s; speed 1.868 us/s
-   - Verilator: cpu 9.620 s on 1 threads; allocated 12 MB
+   - Verilator: $finish at 18us; walltime 4.405 s; speed 4.084 us/s
+   - Verilator: cpu 4.400 s on 1 threads; allocated 12 MB
