@@ -145,16 +145,16 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
      - M
      - The partition outline is sized at 62% from the cell count with
        them.
-     - Sign-off hold at FF: partition +9.6 ps at 60.5% utilization
-       (R08), top +11.1 ps (R10)
+     - Sign-off hold at FF: partition +6.0 ps at 62.0% utilization,
+       top +9.9 ps (R16)
    * - R18
      - A memory test draws three times the workload's SRAM power.
      - M
      - The drop is also analyzed on a memory test activity and reported
        beside the limit.
-     - Sign-off drop analysis on the memory test activity: partition
-       0.48% against 0.8% (R08, R10), top 1.51% (VDD) and 1.48% (VSS)
-       against 1.6% (R10)
+     - Sign-off drop analysis over the March C- run alone: partition
+       0.52% (VDD) and 0.48% (VSS) against 0.8%, top 1.25% and 1.20%
+       against 1.6% (R16)
    * - R19
      - Asynchronous clocks in shift would leave the lockup-latch paths
        untimed.
@@ -187,9 +187,11 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
        contents are overwritten and the hash compare cannot be tested.
      - S
      - The wrapper holds the macro enable low while ``scan_en`` is 1.
-       RAM-sequential patterns are the test method; no ATPG tool is
-       available here, so they are not generated.
-     - Open: no pattern generation
+       RAM-sequential patterns are the test method. They are not
+       generated: one stuck-at try on the partition's final netlist gave
+       random patterns only, and most of them unload unknown values from
+       macro-fed flip-flops.
+     - Open: R14
    * - C3
      - A core reset alone lowered ``ev_ready`` asynchronously to the live
        link-clock sender.

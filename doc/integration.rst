@@ -1,12 +1,16 @@
 Razorbill-SCE hand-off for chip integration
 ===========================================
 
-This page says what the hand-off of the top level ``razorbill`` holds, how
-each view was made, and what it leaves out. The ports and their protocols
-are in the interface specification; the floorplan, clocks, power grid and
-timing budgets are in the specification. The figures below come from the
-build of run R09 (layout) and R10 (sign-off), which the clean-clone CI run
-R11 rebuilt with the same figures; the run table lists the runs.
+The top level ``razorbill`` is handed to chip integration as a hard block
+of 514.728 x 512.190 um. It contains four placed copies of the partition
+``conv_partition`` (242.244 x 159.570 um) and 16 SRAM macros of its own.
+This page says what the hand-off holds, how each view was made, what the
+block needs from the chip and what it leaves out. The ports and their
+protocols are in the interface specification. The floorplan, clocks, power
+grid and timing budgets are in the specification. The figures below come
+from the layouts of both levels at commit ``b456777`` and from their
+sign-off run R16, in which both levels ended SIGNOFF PASS. The run table
+lists the runs.
 
 Making it
 ---------
@@ -22,14 +26,17 @@ in ``build/LEVEL/handoff``:
      - Contents
    * - ``razorbill.gds``
      - The layout, with the cells' layouts and the four partitions' GDS
-       merged in; the SRAM macros, which have no layout, stay empty
+       merged in. The SRAM macros, which have no layout, stay empty.
    * - ``razorbill.lef``
      - The abstract: size, pins and obstructions
    * - ``razorbill_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing views, one a corner, each written in a session of its own
+     - Functional timing views, one a corner, each written in a session of
+       its own
+   * - ``razorbill_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+     - Shift timing views, one a corner, with arcs on every scan port
    * - ``razorbill.v``
-     - The final netlist, without fill and tap cells; it instantiates
-       ``conv_partition`` four times and the 16 top macros
+     - The final netlist, without fill and tap cells. It instantiates
+       ``conv_partition`` four times and the 16 top macros.
    * - ``razorbill.spef``
      - Parasitics of the top's routed wires (the partitions' are in their
        own hand-off)
@@ -40,74 +47,261 @@ in ``build/LEVEL/handoff``:
      - Each file with its SHA-256
 
 ``build/conv_partition/handoff`` holds the same set for the partition. The
-top's GDS already contains it, so an integrator needs the partition's files
-only for flat timing or a netlist simulation.
+top's GDS already contains it, so you need the partition's files only for
+flat timing or a netlist simulation. Before it copies anything, ``make
+handoff`` checks that every shift view has a setup and a hold arc on each
+``scan_in`` pin and a clock arc on each ``scan_out`` pin.
 
 Outline and pins
 ----------------
 
-The block is 515.268 x 519.480 um (R09). The LEF obstructs the whole
-outline on M1 to M9: nothing routes over the block, and every signal pin
-sits on the die edge.
+The block is 514.728 x 512.190 um (R16). The LEF obstructs the whole
+outline on M1 to M9, so nothing routes over the block, and every signal
+pin sits on the die edge. Each pin is a rectangle 0.024 um wide that
+reaches 0.084 um into the block, on M4 on the west and east edges and on
+M5 on the south edge. The north edge has no pin.
+
+Positions below are pin centres in um from the die's lower-left corner,
+along the edge (y on the west and east edges, x on the south edge), as the
+top's final DEF of R16 gives them. The full pin list with coordinates is
+in the LEF of ``make handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 10 8 8 20 54
 
    * - Edge
      - Layer
      - Pins
+     - First to last centre
+     - Groups, south to north
    * - West
      - M4
-     - 68: the event link (``ev_data[63:0]``, ``ev_valid``, ``ev_ready``),
-       ``link_clk`` and ``link_rst_n``
+     - 68
+     - 324.396 to 330.828
+     - ``link_clk``, ``link_rst_n``, ``ev_valid``, ``ev_ready``, then
+       ``ev_data[63:0]`` from bit 63 up to bit 0
    * - East
      - M4
-     - 163: the output stream (``m_axis_tdata[127:0]``,
-       ``m_axis_tuser[31:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
-       ``m_axis_tlast``)
+     - 163
+     - 228.012 to 243.564
+     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``, then
+       ``m_axis_tdata[127:0]`` from bit 127 up to bit 0, then
+       ``m_axis_tuser[31:0]`` from bit 31 up to bit 0
    * - South
      - M5
-     - 121: ``clk``, ``rst_n``, the TAP (``tck``, ``tms``, ``tdi``,
-       ``tdo``, ``trst_n``), ``test_mode``, ``scan_en`` and the 56
-       ``scan_in`` and 56 ``scan_out`` pins
+     - 121
+     - 50.028 to 436.044
+     - Clock, reset, TAP and scan, in the groups of the next table
 
-The core clock enters at the middle of the south edge. The 45 x 45 um
-keep-out of the process monitor and thermal sensor lies at the south-west
-corner of the core (the specification, section Floorplan); the block has
-no cell and no M1 to M4 wire there.
+The south edge carries the core clock and reset, the TAP and the 112 scan
+ports. The scan ports of the top's chains and of partitions 0 and 2, which
+form the west column, lie in the west half of the edge, and those of
+partitions 1 and 3 in the east half. Within a group the pin placer sets the
+scan ports in no particular index order.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Group
+     - Pins
+     - x (um)
+   * - ``scan_in[5:0]`` (top chains 0 to 5)
+     - 6
+     - 50.028 to 50.508
+   * - ``scan_out[19:8]`` (partition 0)
+     - 12
+     - 78.732 to 79.788
+   * - ``scan_out[43:32]`` (partition 2)
+     - 12
+     - 107.820 to 109.164
+   * - ``scan_in[19:8]`` and ``scan_in[43:32]`` (partitions 0 and 2),
+       interleaved
+     - 24
+     - 109.260 to 111.468
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``,
+       ``scan_en``, in this order
+     - 7
+     - 241.164 to 241.740
+   * - ``scan_out[7:0]`` (top chains)
+     - 8
+     - 246.060 to 246.732
+   * - ``scan_in[7:6]`` (top chains 6 and 7)
+     - 2
+     - 247.212 to 247.308
+   * - ``clk``
+     - 1
+     - 257.388
+   * - ``rst_n``
+     - 1
+     - 259.356
+   * - ``scan_in[31:20]`` and ``scan_in[55:44]`` (partitions 1 and 3),
+       interleaved
+     - 24
+     - 403.308 to 405.516
+   * - ``scan_out[55:44]`` (partition 3)
+     - 12
+     - 405.612 to 407.148
+   * - ``scan_out[31:20]`` (partition 1)
+     - 12
+     - 434.988 to 436.044
+
+The core clock enters at the middle of the south edge and rises through the
+channel between partitions 2 and 3 (the specification, section Floorplan).
+The 45 x 45 um keep-out of the process monitor and thermal sensor lies at
+the south-west corner of the core, and the block has no cell and no M1 to
+M4 wire there.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on M9: the straps of the top's M8 and M9 mesh
-(103 rectangles for VDD and 104 for VSS in the R09 LEF). The block expects
-the 50 um bump array of the specification (section Layers and power) above
-it, VDD and VSS alternating, with each bump's pad over three straps of its
-net. ``make razorbill-bumps`` writes the feed points that the drop analysis
-used, in ``signoff/razorbill.bumps.toml``; a package whose bumps land
-elsewhere needs its own drop analysis.
+``VDD`` and ``VSS`` are pins on M9, the straps of the top's M8 and M9 mesh.
+The R16 LEF has 102 VDD and 103 VSS rectangles, each a strap 1.5 um wide
+that runs from y 1.071 to 511.119 um. Straps of one net are 5 um apart,
+and the first VDD strap starts at x 5.364 um and the first VSS strap at
+x 2.864 um.
 
-Power and drop from the sign-off runs (R10):
+The block expects the 50 um bump array of the specification (section
+Layers and power) above it, 10 columns by 10 rows with the first bump
+centre at (32.364, 31.095) um. VDD and VSS alternate, VDD where the column
+and row numbers add up to an even number, so there are 50 bumps of each
+net and the south-west bump is VDD. Each bump's 16 um pad lies over three
+straps of its net. ``make razorbill-bumps`` writes the feed points of that
+array, nine a bump, in ``signoff/razorbill.bumps.toml``, and the drop
+analysis feeds the supply there. A package whose bumps land elsewhere needs
+its own drop analysis.
+
+The specification's drop rule is 3% a rail at 1.25 times the power of the
+densest workload (every lane busy while ingest runs at full rate), which is
+2.4% at that power. The block takes all of it: 1.6% in the top's grid, from
+the bumps down to the top's cells and the partitions' M6 pins, and 0.8% in
+each partition's grid. The analysis takes the bumps as ideal sources, so
+the drop in the package and in the chip's own supply network up to the
+bumps is not part of this rule. The chip must hold that share within its
+own budget, apart from the block's.
+
+Power and drop on the densest workload, from sign-off run R16:
 
 .. list-table::
    :header-rows: 1
 
-   * - Activity
+   * - Level
      - Power
      - Static drop, VDD and VSS
      - Limit
-   * - Densest workload (every lane busy, ingest at full rate)
-     - 420.3 mW
-     - 1.35% and 1.33%
+   * - Top, with its four partitions
+     - 475.33 mW
+     - 1.25% and 1.21%
      - 1.6%
-   * - Memory test of all 64 macros
-     - 460.5 mW
-     - 1.51% and 1.48% (a run of the power and drop checks alone)
-     - 1.6%
+   * - Each partition, on its own densest run
+     - 96.79 mW
+     - 0.459% and 0.438%
+     - 0.8%
 
 Each active 256x128 macro counts 2.0 mW and each 256x32 0.7 mW, as the
 specification gives for the drop analysis.
+
+Clocks
+------
+
+Each clock has a port of its own, and the three are asynchronous in every
+mode but shift. The table gives each clock's insertion from its port to the
+clock pins of the top's own registers, as the mean arrival with the skew
+between the earliest and the latest register in brackets, in ps. The port
+is driven as the constraints assume every input is (a ``BUFx4`` cell). The
+figures are those of ``make razorbill-clock-figures`` on the final layout
+of commit ``b456777`` (R16), which takes the registers on each clock's
+rising edge, macros and partitions left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 18 18 18
+
+   * - Clock
+     - Port
+     - Period
+     - SS
+     - TT
+     - FF
+   * - Core
+     - ``clk``
+     - 741 ps (10 ns in shift)
+     - 421.4 (29.7)
+     - 318.3 (20.2)
+     - 261.2 (15.5)
+   * - Link
+     - ``link_clk``
+     - 2.5 ns (10 ns in shift)
+     - 122.9 (5.9)
+     - 91.9 (5.2)
+     - 74.9 (5.1)
+   * - Test
+     - ``tck``
+     - 20 ns
+     - 296.2 (8.1)
+     - 222.2 (6.3)
+     - 180.4 (8.5)
+
+The ``tck`` figures cover the 80 registers on its rising edge. The one
+register on its falling edge, which drives ``tdo``, sees the clock 291.5,
+215.8 and 172.8 ps after the port at SS, TT and FF. The partitions'
+registers lie behind the partitions' own trees and are left out of these
+figures; the partition's core clock insertion is 235.2, 176.0 and
+143.4 ps (skew 29.3, 26.6 and 24.8 ps), from ``make
+conv_partition-clock-figures``.
+
+The port budgets count from these mean arrivals (the specification,
+section Timing budgets). The timing views carry the insertion as clock tree
+path arcs from an ideal edge at the port, without the port's driver, so
+they read lower than the table. For the sharpest edge in its tables, the
+functional SS view gives the earliest and the latest arrival at a register
+as 364.5 and 420.5 ps for ``clk``, 91.5 and 104.6 ps for ``link_clk`` and
+264.9 and 277.3 ps for ``tck``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously
+(the specification, section Clocks, resets and modes). ``rst_n`` and
+``link_rst_n`` are released through a reset synchronizer of each domain
+that they reach, two flip-flops deep, followed by three plain flip-flops,
+so you can release them at any time relative to the clocks. ``trst_n``
+clears the TAP's registers directly and has no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 20 24
+
+   * - Reset
+     - Clears
+     - Release
+     - Minimum low time
+   * - ``rst_n``
+     - The core logic, the ingress FIFO on both sides, the output FIFO and
+       a running memory test
+     - Synchronized to ``clk`` and ``link_clk``
+     - 8 ``link_clk`` cycles (20 ns)
+   * - ``link_rst_n``
+     - Both sides of the ingress FIFO and ``ev_ready``
+     - Synchronized to ``link_clk`` and ``clk``
+     - 8 ``link_clk`` cycles (20 ns)
+   * - ``trst_n``
+     - The TAP, which enters Test-Logic-Reset with ``IDCODE`` selected,
+       and the memory test request
+     - Not synchronized
+     - 2 ns
+
+The minimum low times are those of the interface specification (section
+Resets), which also gives what each reset does to the ports and how long
+the start-up clear takes. Hold ``tms`` at 1 while you release ``trst_n``,
+so that the TAP stays in Test-Logic-Reset whichever ``tck`` edge the
+release meets.
+
+Inside the block the paths from ``rst_n`` and ``link_rst_n`` are bounded by
+the core period of the mode (741 ps in function) and the paths from
+``trst_n`` by 20 ns, none with a hold check. The timing views therefore
+give these pins setup arcs and no hold arcs.
 
 Timing views
 ------------
@@ -153,10 +347,11 @@ does not.
 
 Each view carries the clock insertion of ``clk``, ``link_clk`` and ``tck``
 as clock tree path arcs, setup and hold arcs on the inputs, and clock to
-output arcs on the outputs, all counted from the clock ports. In the R11
-build the core clock's insertion at the registers is 491.0 ps at SS with
-32.7 ps of skew (the flow's final report), and the port budgets count from
-the mean arrival (the specification, section Timing budgets).
+output arcs on the outputs, all counted from the clock ports. In the R16
+layout the core clock's insertion at the registers is 421.4 ps at SS with
+29.7 ps of skew (the flow's final report, and the Clocks section above),
+and the port budgets count from the mean arrival (the specification,
+section Timing budgets).
 
 In the functional views ``scan_out``, ``scan_en`` and ``test_mode`` have
 no arcs, and of the ``scan_in`` pins only the eight of the top's own chains
@@ -179,22 +374,24 @@ partitions. On each path it takes the time that the partition side sets at
 the top's port, which is the required time at a ``scan_in`` and the arrival
 at a ``scan_out``, and fails where the view and the flat run differ by more
 than 10 ps. The smallest view fault it has to catch here is a hold buffer
-lost from a scan input, 21 ps at SS for the smallest one on these paths,
-so the bound is under half of that, and it is well above the 2.7 ps by
-which the view differed at most in run R13. The slacks at the top's scan
-ports differ by more (up to 33 ps in R13), because the scan ports' budgets
-count from the mean clock arrival at the registers. A run on the views
-takes that mean over the top's own registers, and a flat run over the
-partitions' registers too.
+lost from a scan input, 21 ps at SS for the smallest one on these paths
+(R13), so the bound is under half of that. It is well above the 2.7 ps by
+which the view differed at most in run R13, and the 3.6 ps on the R16
+layout. The slacks at the top's scan ports differ by more (up to 33 ps in
+R13 and 15.0 ps in R16), because the scan ports' budgets count from the
+mean clock arrival at the registers. A run on the views takes that mean
+over the top's own registers, and a flat run over the partitions'
+registers too.
 
 What the views leave out:
 
 - Flat timing of the test modes. The shift views were compared with flat
   timing at SS alone, so time shift hold at FF on the netlists and SPEF of
-  both levels, as ``make razorbill-flat-timing`` does; its run on the R09
-  build had no negative slack in any mode. Time the scan ports there
-  against your own budgets too, since their slacks depend on where those
-  budgets count from.
+  both levels, as ``make razorbill-flat-timing`` does. Its run on the R16
+  layout had no negative slack in any mode, with setup at least +21.7 ps
+  at SS and hold at least +6.3 ps at FF. Time the scan ports there against
+  your own budgets too, since their slacks depend on where those budgets
+  count from.
 - Exceptions that name ``-through`` or ``-to`` pins. The view writer leaves
   them out and warns that an arc may then be too tight. In the functional
   views this concerns the bound of 10 ns on the ``scan_in`` pins of the
@@ -202,7 +399,7 @@ What the views leave out:
   path.
 - The crossings. Every crossing inside the block is bounded by
   ``set_max_delay -ignore_clock_latency`` (the specification, section
-  Clocks, resets and modes) and stays inside it; each view's arcs count
+  Clocks, resets and modes) and stays inside it. Each view's arcs count
   from the clock port of their own domain only.
 - The macros' spread. The SRAM macros' own views are typical only, so
   every path that touches a macro is an estimate at SS and FF, derated by
@@ -214,30 +411,90 @@ Constraints
 
 Each ``razorbill_MODE.sdc`` is the mode's constraint set as sign-off read
 it, in ps and fF. The modes hold ``test_mode`` and ``scan_en`` by case
-analysis; the chip sets the same values on the block's pins when it times
-the block flat. Each exception has its reason in a comment beside it; those
-on the scan flip-flops' data pins rest on the scan select proof, which CI
-runs on every scan cell of the slow corner libraries.
+analysis, and the chip sets the same values on the block's pins when it
+times the block flat. Each exception has its reason in a comment beside it.
+Those on the scan flip-flops' data pins rest on the scan select proof,
+which CI runs on every scan cell of the slow corner libraries.
 
 Test
 ----
 
-The TAP's instruction codes and data registers, and the order and length of
-all 56 scan chains (8 at the top and 12 in each partition), are in the
-generated scan and TAP description. The memory test of all 64 macros runs
-from the TAP in 20,607 core cycles; the bench's memory test run passes on
-the final netlists of the top and its four partitions (R10).
+Scan and the memory test are reached through the block's own ports. The
+TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+IDCODE 0x15CE0001. ``EXTEST`` and ``SAMPLE`` select the bypass register,
+because the boundary register belongs to the chip. The instruction codes,
+the fail bit of each of the 64 macros and the TAP sequence that runs
+March C- and reads the fail bits back are on the page Scan chains, test
+access port and memory test (sections Test access port, Memory test fail
+bits and Running the memory test), which also gives the order and length
+of every chain.
 
-Sign-off state
---------------
+.. list-table:: Scan ports
+   :header-rows: 1
+   :widths: 22 78
 
-The whole sign-off run of the top ended SIGNOFF PASS in R10 and the
-partition's in R08, with nothing pending, and both again in R12 on the R11
-build. What those runs noted and left out stays with the block:
+   * - Port
+     - Use
+   * - ``test_mode``
+     - 1 in shift and capture, 0 in function and memory test. It gates
+       every ``scan_out``, which reads 0 while it is 0.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. It reaches its loads through a buffer
+       tree, without a register.
+   * - ``scan_in[55:0]``
+     - Chain inputs
+   * - ``scan_out[55:0]``
+     - Chain outputs
 
-- ASAP7 has no LVS deck here: the GDS's metal and vias were traced to the
+The block has 56 chains. Chain ``c`` is top chain ``c`` for ``c`` below 8
+and chain ``k`` of partition ``p`` for ``c = 8 + 12p + k``. In R16 the top
+chains hold 602 to 604 flip-flops and the partition chains 396 to 397, so
+a full load takes 604 shift cycles. The tester drives ``clk`` and
+``link_clk`` from one 10 ns clock (100 MHz) while it shifts, and in
+capture it pulses each of them on its own. The shift constraints give the
+tester 40% of the 10 ns period at every scan port on each side, counted
+from the mean arrival of ``clk``.
+
+A lockup latch sits at the entry and at the exit of every partition chain,
+inside the partition, so each of the four copies has 24. At the top each
+of the eight chains has one, where it passes from ``link_clk`` to ``clk``.
+Lockup latches are open while their clock is low and add no shift cycle.
+The shift views time the scan ports, the lockup latches included (see
+Timing views). The macros keep their contents through a scan load, because
+their wrappers hold the macro enable low while ``scan_en`` is 1.
+
+On the R16 layout the bench's six runs pass on the final netlists of the
+top and its four partitions, and the memory test is done 20,607 core cycles
+after its start.
+
+Open for integration
+--------------------
+
+The whole sign-off runs of both levels on this layout ended SIGNOFF PASS
+in R16, the partition's with 28 checks passed and the top's with 29. These
+items stay open and are the chip's to cover:
+
+- The SRAM macros have typical timing views only, so every path that
+  touches a macro is an estimate at SS and FF (see Timing views).
+- No RAM-sequential test patterns were generated for the logic around the
+  macros, such as the hash compare. One try of stuck-at generation on the
+  partition (run R14) gave 8 random patterns only, and 7 of them unload X
+  from flip-flops that the macros feed.
+- The bench on the final netlists runs without cell delays and from an
+  all-X start only, so it checks function, not timing.
+- The sign-off DRC check runs the flow's deck on a fifth of the die's
+  windows (80 of 400 for the partition and 541 of 2,704 for the top in
+  R16), so run a full DRC of the
+  block with the chip. In the windows that it runs, it leaves 1,647,171
+  markers of the top unjudged, in 17 rules that stock blocks break too, and
+  50,834 markers of the partition in 10 such rules (R16). On the previous
+  layout (R10) the top had 1,025,308, most of them in the AUX.2 via rules
+  of the supply mesh, which the README's Open list explains; the top's M7
+  pairs at 2.323 um added supply vias and markers with them.
+- ASAP7 has no LVS deck here. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
-- The DRC check leaves 1,025,308 markers of the top unjudged, in rules that
-  stock blocks break too; most are via rules of the supply mesh (R10, and
-  the README's open items).
-- The bench on the final netlists runs without cell delays.
+- The drop on the memory test activity, which runs all 64 macros at once,
+  was analyzed over the March C- run alone by ``--only power,ir`` runs of
+  the sign-off command, not by the whole runs: 1.25% (VDD) and 1.20% (VSS)
+  at 480.84 mW for the top, and 0.52% and 0.48% at 96.36 mW for the
+  partition (R16).

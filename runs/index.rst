@@ -144,6 +144,26 @@ global and detailed routing.
      - 3 / 3 (reduced capacity)
      - 0 / 0
      - 22,896.5 / 178,416.4
+   * - R16
+     - both
+     - b456777
+     - make signoff at the 62% outline (PASS)
+     - +32.2 / +41.7
+     - 0
+     - +6.0 / +9.9
+     - 0 / 1 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,822.0
+   * - R17
+     - both
+     - b906e1b
+     - clean-clone CI in three lanes
+     - +32.2 / +40.3 (flow)
+     - 0
+     - +6.0 / +10.1 (flow)
+     - 0 / 1 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,822.0
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -164,4 +184,6 @@ Records:
 - `R13: timing views for the shift mode, checked against flat timing <r13_shift_views.rst>`_
 - `R14: one try of stuck-at pattern generation on the partition <r14_atpg.rst>`_
 - `R15: unit sizes at synthesis from the repository <r15_unit_sizes.rst>`_
+- `R16: the outline at 62%, power on the densest window, the top's M7 pairs, and make signoff <r16_outline_closure.rst>`_
+- `R17: the CI run in three lanes from a clean clone <r17_ci_lanes.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

@@ -14,69 +14,67 @@ macros.
 
 ![Routed top level](doc/images/razorbill_routed.png)
 
-The routed top (515.3 x 519.5 um, run R09), signal wires only: four partitions around the
-spine of top logic and memories, the scan chains and the core clock rising
-on M7 through the south partitions, and the test strip with the keep-out at
-the south-west corner.
+The routed top (514.7 x 512.2 um, run R16), signal wires only: four
+partitions around the spine of top logic and memories, the scan chains and
+the core clock rising on M7 through the south partitions, and the test
+strip with the keep-out at the south-west corner.
 
 ## Status
 
-Both levels are **signed off**: the whole sign-off run of each ends
-SIGNOFF PASS, the partition's in R08 and the top's in R10, with nothing
-pending, and both ended SIGNOFF PASS again in R12, on a build made from a
-clean clone and read at commit `b0dce16`. The top's supply grid was
-redrawn in R09, and its drop is 1.35% (VDD) and 1.33% (VSS) against 1.6%. Both levels are routed with no router
-violation, their GDS and hand-off views are built from one make command,
-flat timing across the hierarchy has no negative slack, the top's bench
-passes on the final netlists of both levels together, and the RTL is
-frozen.
+Both levels are **signed off** at the frozen outline: `make signoff` at
+commit `b456777` (run R16) redid only the timing views and pictures of
+the layouts built from that commit's files, passed every project check of
+the final layouts, and ended with SIGNOFF PASS in the whole sign-off run
+of each level, 28 checks passed for the partition and 29 for the top, with
+nothing pending. That run
+wrote `runs/signoff.csv`. The partition is at 62.0% utilization on a
+242.244 x 159.570 um die (38,654.9 um2, goal at most 38,800), and the top
+on 514.728 x 512.190 um (263,638.5 um2, goal at most 264,000). Power and
+drop are taken over the densest window of the workload, and the memory
+test drop over the March C- run alone.
 
-The layout and sign-off figures below come from runs R08 to R10 in
-[runs](runs/index.rst). The partition's are from R08: `make THREADS=8
-razorbill-final` at commit `bfbcffc` and the sign-off run on that build.
-The top's are from R09: the same build with the top rebuilt from its
-floorplan at commit `808592e` (its supply grid had changed), and flat
-timing and the final-netlist checks on it. The top's sign-off figures are
-from its whole run on that build in R10, at commit `d745eae`, and equal
-those of its R09 run. A CI run from a clean clone of commit `0d1817d` on a
-new machine (R11) rebuilt both levels from the committed files with the
-same layout figures, and passed in 68 minutes (60 minutes at `6bc97d1`).
-The whole sign-off runs of both levels on that build (R12), with the
-configuration of that commit, gave every recorded figure again. Runs R06 and R07
-tell how the layout got there. The bench
-figures come from the sign-off command's bench check.
+The figures below come from R16 in [runs](runs/index.rst): the layouts
+were built from the files of commit `b456777` at `THREADS=8` (`make
+THREADS=8 razorbill-final`), and `make THREADS=12
+SIGNOFF_FLAGS=--record signoff` ran on them in a clean clone of that
+commit. The bench figures come from the sign-off command's bench check.
+CI (`.ci/run`) passed from a clean clone of commit `b906e1b` in 46 minutes,
+in three lanes, part of it beside the top's sign-off run, and rebuilt the
+top's final DEF bit for bit (R17). Runs R06 to R12 tell how the layout got
+there; R13 to R15 are the shift views, the pattern generation try and the
+unit sizes.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +18.9 ps (sign-off, R08); top +10.7 ps (sign-off, R10) | R08, R10 |
-| Hold slack at FF, every mode | not negative | partition +9.6 ps (sign-off, R08); top +11.1 ps (sign-off, R10) | R08, R10 |
-| Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +13.9 ps, hold +9.7 ps, no negative slack | R09 |
-| Port registers from their clock's mean arrival | within 30 ps | partition 17.2 ps (sign-off, R08), top 25.7 ps (flow, R09) | R08, R09 |
-| Ingest at half table load | at least 1,000 events a kilocycle | 1,000 | bench `workload` |
-| Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 | bench `workload`, partition bench |
-| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607; the bench's memory test passes on the final netlists of the top and its four partitions together (R10), as does every other run of the top's bench | bench `mbist`, R10, [log](runs/bist_final_netlist.rst) |
-| SLVT share of cells | at most 35% at each level | partition 23.8% (R08), top 28.2% (R09) of the final cells (scripts/vt_mix.py on final.def) | R08, R09 |
-| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flops, 24 lockup latches | R08, scan shift check |
-| Scan chains, top | 8, within 2% | 8 of 602 to 604 flops, 8 lockup latches | R09, scan shift check |
-| Partition outline | 1.5:1 at 62% utilization | 242.514 x 163.080 um die, 1.487:1, 60.5% | R08 |
-| Top outline | near square, channels at most 10 um | 515.268 x 519.480 um, channels 8.964 um, 67.2% | R09 |
-| Keep-out, pin sides, layers | as specified | all pass the layout check on the routed DEFs | R08, R09 |
-| Router violations | none | 0 at both levels | R08, R09 |
-| Static IR drop | 0.8% partition, 1.6% top | partition 0.33% on the densest run, 0.48% on the memory test run (R08); top 2.39% VDD and 2.83% VSS with the first R09 grid (sign-off, `--only power,ir`), 1.35% VDD and 1.33% VSS with the final grid (sign-off, R09 and R10), 1.51% VDD and 1.48% VSS on the memory test run (R10) | R08, R09, R10 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (R08, and R12 with 28 checks passed); top SIGNOFF PASS (R10, 29 checks passed, and R12 with 30, its record check among them) | R08, R10, R12 |
+| Target | Limit | Measured (R16) |
+|---|---|---|
+| Core clock 741 ps at SS, setup slack, every mode | not negative | partition +32.2 ps, top +41.7 ps (sign-off) |
+| Hold slack at FF, every mode | not negative | partition +6.0 ps, top +9.9 ps (sign-off) |
+| Flat timing across the hierarchy, SS and FF, every mode | not negative | setup +21.7 ps at SS (shift +311.1 ps), hold +6.3 ps at FF |
+| Port registers from their clock's mean arrival | within 30 ps | partition 20.1 ps, top 16.2 ps (sign-off) |
+| Ingest at half table load | at least 1,000 events a kilocycle | 1,000 (bench `workload`) |
+| Pair cycles x MAC lanes | at most 1,024 | 16 x 64 = 1,024 (bench `workload`, partition bench) |
+| Memory test of 64 macros | under 30,000 core cycles, passing on the final netlist | 20,607 core cycles; the bench's memory test passes on the final netlists of the top and its four partitions together ([log](runs/bist_final_netlist.rst)) |
+| SLVT share of cells | at most 35% at each level | partition 26.8%, top 30.0% of the final cells (scripts/vt_mix.py) |
+| Scan chains, partition | 12, within 2% | 12 of 396 to 397 flip-flops, 24 lockup latches |
+| Scan chains, top | 8, within 2% | 8 of 602 to 604 flip-flops, 8 lockup latches |
+| Partition outline | 1.5:1 at 62% utilization, at most 38,800 um2 | 242.244 x 159.570 um die, 1.533:1 core, 62.0%, 38,654.9 um2 |
+| Top outline | near square, channels at most 10 um, at most 264,000 um2 | 514.728 x 512.190 um, channels 8.64 um, 66.9%, 263,638.5 um2 |
+| Keep-out, pin sides, layers | as specified | the layout checks pass on both routed DEFs |
+| Router violations | none | 0 at both levels |
+| Power on the densest window | (reported) | partition 96.79 mW, top 475.33 mW |
+| Static IR drop, densest window | 0.8% partition, 1.6% top | partition 0.46% (VDD) and 0.44% (VSS), top 1.25% (VDD) and 1.21% (VSS) |
+| Static IR drop, memory test window | 0.8% partition, 1.6% top | partition 0.52% (VDD) and 0.48% (VSS), top 1.25% (VDD) and 1.20% (VSS) (`--only power,ir` runs) |
+| Clock insertion and skew at the registers, SS | (reported) | partition 235.2 ps and 29.3 ps, top 421.4 ps and 29.7 ps (`make LEVEL-clock-figures`) |
+| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS (R16) |
 
-**RTL freeze** is declared at commit `bfbcffc`, whose RTL both sign-off runs
-of R08 read. The partition's die is 242.514 x 163.080 um with its core at
-238.194 x 158.760 um (60.5% utilization by cells, taps and macros); the
-top's die is 515.268 x 519.480 um with its core at 513.108 x 517.320 um
-(67.4%). Later RTL changes need a reason from a report, a review or a
-failing test.
+**RTL freeze** is declared at commit `bfbcffc`. Later RTL changes need a
+reason from a report, a review or a failing test; there have been none.
 
 Closed:
 
 - Both levels are synthesized, placed, clock-tree built, routed with no
-  router violation, filled and written as GDS, LEF, a Liberty view per
-  corner, netlist and SPEF (`make handoff`), from one make command.
+  router violation, filled and written as GDS, LEF, a functional and a
+  shift-mode Liberty view per corner, netlist and SPEF (`make handoff`),
+  from one make command, and `make signoff` rebuilds and signs off both.
 - The testbench (6 runs) and the partition testbench (10 runs) pass, and
   both catch the sign-off command's mutants above its bars. Coverage passes
   at both levels. The survivors that no port can show are listed with their
@@ -85,48 +83,53 @@ Closed:
   RTL, and the scan shift simulation flushes all 56 chains of the final
   netlists.
 - The top's bench passes all six of its runs on the final netlists of the
-  top and its four partitions together (`make razorbill-netlist-sim`, R10),
-  the memory test of all 64 macros among them, with the same output as on
-  the RTL.
+  top and its four partitions together (`make razorbill-netlist-sim`).
 - Flat timing across the hierarchy, in every mode at SS and FF, has no
-  negative slack.
+  negative slack, and the top timed in shift on the partition's shift view
+  agrees with flat timing on all 192 boundary paths within 3.6 ps
+  (bound 10 ps).
 - The floorplan and layout checks, the Vt mix check, the four-state reset
   check, the scan checks, the equivalence check, the scan select proof, the
-  bump feed point check and the SDC inlining pass, and each fails on its own
-  bad input.
-- The scan and TAP description is generated in
-  [doc/scan_description.rst](doc/scan_description.rst).
+  bump feed point check, the final figures, the shift views and the SDC
+  inlining pass, and each fails on its own bad input.
+- The scan and TAP description is generated from the final layouts in
+  the page [Scan chains, test access port and memory test](doc/scan_description.rst).
 
 Open:
 
-- The rebuilt top has less setup margin than R08 (+10.7 ps against +60.3 ps
-  at sign-off, R10): the grid change moved the placement, and
-  the clock tree came out 86 ps longer at SS.
-- The partition's timing views carry no scan arcs (they are written from
-  its functional constraints), so the top's sign-off does not time the
-  shift paths into and out of the partitions. Flat timing does, and passes.
-- RAM-sequential test patterns for the logic around the macros: the
-  wrappers keep macro contents through scan shift, but no pattern generator
-  is available here.
-- `MAC_LANES` is 64 because its partition (35,961 cells) comes nearer the
-  planned 65,000 than 32 lanes; both are far below the plan.
-- The top bench's six runs took 56 s in the sign-off command's bench
-  check beside other runs (R10). Over 40 s, that command notes, its
-  gatesim and mutants checks slow down. Alone, in R11 and R12, it printed
-  no such note, so the runs stayed under 40 s there.
+- Release 1.0 is not made: it needs a whole sign-off run of each level with
+  `--release` after the recorded run, and that run has not been made.
+- RAM-sequential test patterns for the logic around the macros (review
+  finding C2). One try of a stuck-at pattern generator on the partition's
+  final netlist (R14) gave 8 random patterns, 78.67% of faults by its own
+  count, but 7 of the 8 unload unknown values from macro-fed flip-flops
+  when shifted through the chains, so no pattern set is delivered.
+- The whole sign-off run times the top's shift mode on the partition's
+  functional views; the shift views are checked against flat timing by
+  `make razorbill-shift-views` instead.
+- Hold margin is thin: the partition's hold at FF is +6.0 ps at 62%
+  utilization (+9.6 ps at 60.5% in R08), and flat timing of the top with
+  both netlists has +6.3 ps at FF (shift) and +7.7 ps in the other modes.
+- `trst_n` has no release synchronizer, though the interface specification
+  says that every reset has one.
+- The rulebook memories hang 64 to 73 um from the register leaf that
+  clocks them; the top's tree was not changed at its cause, and its
+  insertion fell with the new outline rather than by a fix.
 - The top's bench on the final netlists runs without cell delays and from
   an all-X start only, so it checks function, not timing.
-- The top's DRC check leaves 1,025,308 markers unjudged, in 17 rules that
-  stock blocks break too (R10). Most are the AUX.2 via rules of the supply
-  mesh (V7.M8.AUX.2 alone has 677,597), which, as the flow's KLayout deck
-  words them, want each cut to be exactly as wide as the metal above it
-  across that metal's length: every cut on a strap or wire wider
-  than the cut breaks them. That reading comes from the rules' text; the
-  markers were not matched to the drawn vias one by one.
+- The top's DRC check leaves 1,647,171 markers unjudged, and the
+  partition's 50,834, in rules that stock blocks break too (R16). Most are
+  the AUX.2 via rules of the supply mesh (V7.M8.AUX.2 alone has 1,204,271
+  at the top, and V6.M7.AUX.2 242,923), which, as the flow's KLayout
+  deck words them, want each cut to be as wide as the metal above it
+  across that metal's length; the markers were not matched to the drawn
+  vias one by one.
+- The locked limits' comments still quote the planned 65,000 and 35,000
+  cells; the specification gives the measured sizes.
 
 ![Routed partition](doc/images/conv_partition_routed.png)
 
-The routed partition (242.5 x 163.1 um): all twelve macros upright in one
+The routed partition (242.2 x 159.6 um): all twelve macros upright in one
 row of six facing pairs above the port strip along the south edge, the
 logic above them, and the port cluster at the east end of the south edge.
 
@@ -138,7 +141,7 @@ logic above them, and the port cluster at the east end of the south edge.
 | `tb/` | The reference model, the testbenches and the SRAM and clock-gate simulation models |
 | `constraints/` | Constraints by level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | The layout scripts by stage and the make includes |
-| `tools/` | Tool command lines, the synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
+| `tools/` | Tool command lines, the synthesis script and hooks ([Tools](tools/README.rst)) |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `designs/` | The design descriptions that sign-off reads |
 | `scripts/` | The project's own checks |
@@ -149,22 +152,25 @@ logic above them, and the port cluster at the east end of the south edge.
 ## Building and testing
 
 The flow needs the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator, the
+named on the page [Tools](tools/README.rst), OpenROAD, Verilator, the
 ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off command
 `signoff`, which is the project's sign-off. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (at `THREADS=8`): sign-off lock, design, bench, coverage and mutants at both levels; the flow of both levels through detailed routing, fill, views and GDS; sign-off's placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition, and its macros, grid and routing checks on the routed top (the top's timing checks take longer than CI allows, so flat timing judges its slack there); early sign-off on each placed design; the layout checks, flat timing, scan shift, the top's bench and equivalence on the final netlists, the bump check and the hand-off; and the project's own checks on their bad inputs |
+| `make ci` | The test command, in three lanes side by side (`THREADS=8 CI_SIGNOFF_THREADS=4 CI_CHECK_THREADS=3` from `.ci/run`), each step logged in `build/ci` and a failed step stopping the rest. Flow lane: both levels at full size through detailed routing, fill, views and GDS, then sign-off's macros, grid and routing checks on the routed top. Sign-off lane: sign-off lock, design, bench and coverage at both levels, the partition's mutants, its placement, macros, grid, routing, slack, constrained, exceptions, clocks and electrical checks on the routed partition, and the four-state reset check. Checks lane: the top's mutants, then on each level's layout the floorplan and layout checks, the Vt mix, the final figures, scan shift, equivalence, the top's bench on the final netlists, the bump check, flat timing, the shift views against flat timing, the hand-off and early sign-off on the placed design, and last the project's own checks on their bad inputs. The top's whole sign-off run takes longer than CI allows; `make signoff` runs it |
+| `make signoff` | From a clean checkout: both levels to GDS, every project check of the final layouts (floorplan and layout checks, Vt mix, bumps, four-state reset, scan shift through every chain, flat timing in every mode at SS and FF, the shift views, the top's bench on the final netlists, and the utilization, insertion and skew of each level), then the whole sign-off run of each level, the partition first; it fails unless both end SIGNOFF PASS. `SIGNOFF_FLAGS` passes flags such as `--record` or `--release` to both runs |
+| `make LEVEL-final-figures` | Utilization, and clock insertion and skew at the registers at SS, TT and FF, from the level's final report |
 | `make razorbill-final` | Both levels from RTL to the final layout, views and GDS (the partition first) |
-| `make LEVEL-STAGE` | One stage of one level, as [tools/README.rst](tools/README.rst) lists |
+| `make LEVEL-STAGE` | One stage of one level, as the page [Tools](tools/README.rst) lists |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/LEVEL/handoff`, as [the hand-off page](doc/integration.rst) describes |
 | `make razorbill-flat-timing` | Flat timing across the hierarchy, every mode at SS and FF |
 | `make LEVEL-scan-shift`, `make LEVEL-equiv` | The scan shift simulation and the equivalence proofs of one level's final netlist |
 | `make razorbill-netlist-sim` | The top's bench, every run, on the final netlists of the top and its partitions (`NETLIST_SIM_RUNS` picks runs) |
 | `make razorbill-bumps` | The bump feed points for sign-off, `signoff/razorbill.bumps.toml` |
 | `make scan-description`, `make doc-images` | The generated scan description and the pictures in `doc/` |
-| `signoff run signoff/LEVEL.toml` | The whole sign-off run of a level, the partition first |
+| `signoff run signoff/LEVEL.toml` | The whole sign-off run of a level, the partition first (`make LEVEL-signoff`) |
 
 `THREADS` (default 4) sets the thread count of every tool run; results
-repeat exactly at a fixed count.
+repeat exactly at a fixed count, and the recorded layouts are made at 8.
+`make signoff` needs GNU make 4.4 or later.
