@@ -7,8 +7,8 @@ project's checks on the final netlists, all on one build at commit
 the R06 and R07 folder, where make reran every stage whose inputs' content
 had changed (both levels from synthesis, since the partition's RTL checks
 and the global route stage had changed). Its partition figures equal
-R06's. The short excerpts of the sign-off output are in `the excerpts
-<signoff_excerpts.rst>`_.
+R06's. The excerpts page held this run's sign-off output until R16's
+replaced it; the commits before R16 keep it.
 
 Partition: SIGNOFF PASS
 -----------------------
