@@ -12,8 +12,8 @@ read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 
 # Arrival midway between early and late, at the clock pins of the
-# registers that each clock's rising edge triggers, macros left out as in
-# the stage reports
+# registers that each clock triggers, macros and partitions left out, as
+# the stage reports (report.tcl) take them for the core clock
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
