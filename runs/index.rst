@@ -145,6 +145,16 @@ global and detailed routing.
      - 0 / 0
      - 22,896.5 / 178,416.4
    * - R16
+     - razorbill
+     - 43881f3
+     - sign-off run at the 62% outline, first grid (FAIL: drop, VSS 1.64%)
+     - +31.8 (flow)
+     - 0
+     - +10.9 (flow)
+     - 1 (reduced capacity)
+     - 0
+     - (62,154 cells; area not read)
+   * - R16
      - both
      - b456777
      - make signoff at the 62% outline (PASS)
