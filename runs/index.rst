@@ -174,6 +174,16 @@ global and detailed routing.
      - 0 / 1 (reduced capacity)
      - 0 / 0
      - 22,886.1 / 174,822.0
+   * - R18
+     - both
+     - 2eb12e1
+     - make signoff with the release bars, release 1.0 (PASS)
+     - +32.2 / +41.7
+     - 0
+     - +6.0 / +9.9
+     - 0 / 1 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,822.0
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -196,4 +206,5 @@ Records:
 - `R15: unit sizes at synthesis from the repository <r15_unit_sizes.rst>`_
 - `R16: the outline at 62%, power on the densest window, the top's M7 pairs, and make signoff <r16_outline_closure.rst>`_
 - `R17: the CI run in three lanes from a clean clone <r17_ci_lanes.rst>`_
+- `R18: release 1.0, make signoff with the release bars <r18_release.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

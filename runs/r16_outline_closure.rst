@@ -391,7 +391,8 @@ What was not run or stays open
   top's shift mode; the shift views are checked against flat timing by
   ``make razorbill-shift-views`` (R13, and 3.6 ps here), not read by
   sign-off.
-* No run was made with ``--release``, so release 1.0 is not made.
+* No run was made with ``--release`` here; the release run on these
+  layouts is R18.
 * The top's clock tree was not changed at its cause (see above).
 * The grid was judged by a scratch estimate that is not in the
   repository; the sign-off runs judged the result.
