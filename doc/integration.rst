@@ -9,8 +9,11 @@ block needs from the chip and what it leaves out. The ports and their
 protocols are in the interface specification. The floorplan, clocks, power
 grid and timing budgets are in the specification. The figures below come
 from the layouts of both levels at commit ``b456777`` and from their
-sign-off run R16, in which both levels ended SIGNOFF PASS. The run table
-lists the runs.
+recorded sign-off run R16, in which both levels ended SIGNOFF PASS. These
+layouts are release 1.0: the release run R18, at commit ``2eb12e1``, ended
+SIGNOFF PASS at both levels with the release bars and gave the same
+figures, since no input of the layouts changed. The run table lists the
+runs.
 
 Making it
 ---------
@@ -471,8 +474,9 @@ Open for integration
 --------------------
 
 The whole sign-off runs of both levels on this layout ended SIGNOFF PASS
-in R16, the partition's with 28 checks passed and the top's with 29. These
-items stay open and are the chip's to cover:
+in R16, the partition's with 28 checks passed and the top's with 29, and
+again with the release bars in R18 (29 and 30, the record check
+included). These items stay open and are the chip's to cover:
 
 - The SRAM macros have typical timing views only, so every path that
   touches a macro is an estimate at SS and FF (see Timing views).

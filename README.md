@@ -14,37 +14,38 @@ macros.
 
 ![Routed top level](doc/images/razorbill_routed.png)
 
-The routed top (514.7 x 512.2 um, run R16), signal wires only: four
+The routed top of release 1.0 (514.7 x 512.2 um, drawn in run R16), signal wires only: four
 partitions around the spine of top logic and memories, the scan chains and
 the core clock rising on M7 through the south partitions, and the test
 strip with the keep-out at the south-west corner.
 
 ## Status
 
-Both levels are **signed off** at the frozen outline: `make signoff` at
-commit `b456777` (run R16) redid only the timing views and pictures of
-the layouts built from that commit's files, passed every project check of
-the final layouts, and ended with SIGNOFF PASS in the whole sign-off run
-of each level, 28 checks passed for the partition and 29 for the top, with
-nothing pending. That run
-wrote `runs/signoff.csv`. The partition is at 62.0% utilization on a
-242.244 x 159.570 um die (38,654.9 um2, goal at most 38,800), and the top
-on 514.728 x 512.190 um (263,638.5 um2, goal at most 264,000). Power and
-drop are taken over the densest window of the workload, and the memory
-test drop over the March C- run alone.
+**Release 1.0** rests on commit `2eb12e1` and on its release run R18:
+`make THREADS=12 SIGNOFF_FLAGS=--release signoff` in a clean clone of
+that commit passed every project check of the final layouts and ended
+with **SIGNOFF PASS** in the whole sign-off run of each level with
+`signoff run --release`, the partition with 29 checks passed and the top
+with 30, nothing pending and no listed miss. The layouts are those of
+commit `b456777`, built at `THREADS=8` (no stage input changed after it),
+and the record check found every main figure within its bound of
+`runs/signoff.csv`, which the recorded run R16 wrote on the same layouts.
+The partition is at 62.0% utilization on a 242.244 x 159.570 um die
+(38,654.9 um2, goal at most 38,800), and the top on 514.728 x 512.190 um
+(263,638.5 um2, goal at most 264,000). Power and drop are taken over the
+densest window of the workload, and the memory test drop over the March
+C- run alone.
 
-The figures below come from R16 in [runs](runs/index.rst): the layouts
-were built from the files of commit `b456777` at `THREADS=8` (`make
-THREADS=8 razorbill-final`), and `make THREADS=12
-SIGNOFF_FLAGS=--record signoff` ran on them in a clean clone of that
-commit. The bench figures come from the sign-off command's bench check.
-CI (`.ci/run`) passed from a clean clone of commit `b906e1b` in 46 minutes,
-in three lanes, part of it beside the top's sign-off run, and rebuilt the
-top's final DEF bit for bit (R17). Runs R06 to R12 tell how the layout got
+The figures below come from the release run R18 in [runs](runs/index.rst),
+and are the same as R16's, since the layouts are; the memory test drop
+comes from R16's `--only power,ir` runs on these layouts, and the bench
+figures from the sign-off command's bench check. CI (`.ci/run`) passed
+from a clean clone of commit `b906e1b` in 46 minutes, in three lanes, and
+rebuilt the top's final DEF bit for bit (R17). Runs R06 to R12 tell how the layout got
 there; R13 to R15 are the shift views, the pattern generation try and the
-unit sizes.
+unit sizes, and R16 the closure at the frozen outline.
 
-| Target | Limit | Measured (R16) |
+| Target | Limit | Release 1.0 (R18) |
 |---|---|---|
 | Core clock 741 ps at SS, setup slack, every mode | not negative | partition +32.2 ps, top +41.7 ps (sign-off) |
 | Hold slack at FF, every mode | not negative | partition +6.0 ps, top +9.9 ps (sign-off) |
@@ -62,15 +63,17 @@ unit sizes.
 | Router violations | none | 0 at both levels |
 | Power on the densest window | (reported) | partition 96.79 mW, top 475.33 mW |
 | Static IR drop, densest window | 0.8% partition, 1.6% top | partition 0.46% (VDD) and 0.44% (VSS), top 1.25% (VDD) and 1.21% (VSS) |
-| Static IR drop, memory test window | 0.8% partition, 1.6% top | partition 0.52% (VDD) and 0.48% (VSS), top 1.25% (VDD) and 1.20% (VSS) (`--only power,ir` runs) |
+| Static IR drop, memory test window | 0.8% partition, 1.6% top | partition 0.52% (VDD) and 0.48% (VSS), top 1.25% (VDD) and 1.20% (VSS) (R16, `--only power,ir` runs on the same layouts) |
 | Clock insertion and skew at the registers, SS | (reported) | partition 235.2 ps and 29.3 ps, top 421.4 ps and 29.7 ps (`make LEVEL-clock-figures`) |
-| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS (R16) |
+| Sign-off | SIGNOFF PASS at both levels | both SIGNOFF PASS with the release bars (R18) |
 
 **RTL freeze** is declared at commit `bfbcffc`. Later RTL changes need a
 reason from a report, a review or a failing test; there have been none.
 
 Closed:
 
+- Release 1.0: both levels SIGNOFF PASS with the release bars at commit
+  `2eb12e1` (R18), after the recorded run R16 on the same layouts.
 - Both levels are synthesized, placed, clock-tree built, routed with no
   router violation, filled and written as GDS, LEF, a functional and a
   shift-mode Liberty view per corner, netlist and SPEF (`make handoff`),
@@ -97,8 +100,6 @@ Closed:
 
 Open:
 
-- Release 1.0 is not made: it needs a whole sign-off run of each level with
-  `--release` after the recorded run, and that run has not been made.
 - RAM-sequential test patterns for the logic around the macros (review
   finding C2). One try of a stuck-at pattern generator on the partition's
   final netlist (R14) gave 8 random patterns, 78.67% of faults by its own
@@ -118,7 +119,7 @@ Open:
 - The top's bench on the final netlists runs without cell delays and from
   an all-X start only, so it checks function, not timing.
 - The top's DRC check leaves 1,647,171 markers unjudged, and the
-  partition's 50,834, in rules that stock blocks break too (R16). Most are
+  partition's 50,834, in rules that stock blocks break too (R16, R18). Most are
   the AUX.2 via rules of the supply mesh (V7.M8.AUX.2 alone has 1,204,271
   at the top, and V6.M7.AUX.2 242,923), which, as the flow's KLayout
   deck words them, want each cut to be as wide as the metal above it
