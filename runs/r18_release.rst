@@ -134,6 +134,24 @@ ended at 22:07:16, 2 h 1 min after its start; its checks run side by side,
 and the last to end were the power check (5,497 s), the drop analysis
 (6,584 s) and the routing check (7,250 s), counted from the run's start.
 
+Hand-off
+--------
+
+``make THREADS=2 handoff`` in the same clone after the run gathered every
+view of both levels for every mode (functional and shift Liberty at SS, TT
+and FF, the SDC of each of the four modes, LEF, GDS, netlist and SPEF) and
+found arcs on all 56 scan inputs and outputs of each of the top's shift
+views. Its manifests give, among the rest:
+
+.. code-block:: text
+
+   de328a33bc4c9adf0b2ae34a319f34ef6f6594179ea9244392f1a123c92bfab5  conv_partition.gds
+   4db7d41c079055c4e81aaa59808e72e490b3597b7200fc462e9f39cacabdcbeb  conv_partition.lef
+   ae1ac54632a86b58e9689425d9550c6f9648418914cc980d9f0b9fb7b51f8e9f  conv_partition.v
+   4c35652d17d30d478dd7828e3e85a3ffaaac8de0e6afd7e6dada41ab2e647079  razorbill.gds
+   d41745f716819cf5a2a462ca890686cbb18d7b50554c6e751c77db5826fbc7cf  razorbill.lef
+   6cf7c32583dd998d088cb885c21a383545bd53c5f315121d1d6d7d90c5253783  razorbill.v
+
 What the release does not cover
 -------------------------------
 
