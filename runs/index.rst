@@ -168,9 +168,9 @@ global and detailed routing.
      - both
      - b906e1b
      - clean-clone CI in three lanes
-     - +32.2 / +40.3 (flow)
+     - +27.8 / +40.3 (flow)
      - 0
-     - +6.0 / +10.1 (flow)
+     - +6.3 / +10.1 (flow)
      - 0 / 1 (reduced capacity)
      - 0 / 0
      - 22,886.1 / 174,822.0
@@ -181,6 +181,16 @@ global and detailed routing.
      - +32.2 / +41.7
      - 0
      - +6.0 / +9.9
+     - 0 / 1 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,822.0
+   * - R19
+     - both
+     - 2eb12e1
+     - clean-clone CI of the release commit
+     - +27.8 / +40.3 (flow)
+     - 0
+     - +6.3 / +10.1 (flow)
      - 0 / 1 (reduced capacity)
      - 0 / 0
      - 22,886.1 / 174,822.0
@@ -207,4 +217,5 @@ Records:
 - `R16: the outline at 62%, power on the densest window, the top's M7 pairs, and make signoff <r16_outline_closure.rst>`_
 - `R17: the CI run in three lanes from a clean clone <r17_ci_lanes.rst>`_
 - `R18: release 1.0, make signoff with the release bars <r18_release.rst>`_
+- `R19: the CI run from a clean clone of the release commit <r19_ci_release.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_

@@ -41,7 +41,9 @@ and are the same as R16's, since the layouts are; the memory test drop
 comes from R16's `--only power,ir` runs on these layouts, and the bench
 figures from the sign-off command's bench check. CI (`.ci/run`) passed
 from a clean clone of commit `b906e1b` in 46 minutes, in three lanes, and
-rebuilt the top's final DEF bit for bit (R17). Runs R06 to R12 tell how the layout got
+rebuilt the top's final DEF bit for bit (R17); from a clean clone of the
+release commit it passed in 40 minutes and rebuilt both final DEFs bit for
+bit (R19). Runs R06 to R12 tell how the layout got
 there; R13 to R15 are the shift views, the pattern generation try and the
 unit sizes, and R16 the closure at the frozen outline.
 
