@@ -14,10 +14,11 @@ macros.
 
 ![Routed top level](doc/images/razorbill_routed.png)
 
-The routed top of release 1.0 (514.7 x 512.2 um, drawn in run R16), signal wires only: four
-partitions around the spine of top logic and memories, the scan chains and
-the core clock rising on M7 through the south partitions, and the test
-strip with the keep-out at the south-west corner.
+The routed top of release 1.0 (514.7 x 512.2 um, drawn in run R16),
+signal wires only: four partitions around the spine of top logic and
+memories, the scan chains and the core clock rising on M7 through the
+south partitions, and the test strip with the keep-out at the south-west
+corner.
 
 ## Status
 
@@ -26,7 +27,8 @@ strip with the keep-out at the south-west corner.
 that commit passed every project check of the final layouts and ended
 with **SIGNOFF PASS** in the whole sign-off run of each level with
 `signoff run --release`, the partition with 29 checks passed and the top
-with 30, nothing pending and no listed miss. The layouts are those of
+with 30, nothing pending and no listed miss. The commits after
+`2eb12e1` change only records and documents. The layouts are those of
 commit `b456777`, built at `THREADS=8` (no stage input changed after it),
 and the record check found every main figure within its bound of
 `runs/signoff.csv`, which the recorded run R16 wrote on the same layouts.
