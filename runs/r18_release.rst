@@ -155,16 +155,7 @@ views. Its manifests give, among the rest:
 What the release does not cover
 -------------------------------
 
-These stay open, as the README lists them, and the release is signed off
-with them, since none is a check of the sign-off command:
-
-* No RAM-sequential test patterns (review finding C2; R14).
-* The whole run times the top's shift mode on the partition's functional
-  views; the shift views are checked by the project's own comparison.
-* Hold is thin: +6.0 ps in the partition at FF, +6.3 ps flat.
-* ``trst_n`` has no release synchronizer, though the interface
-  specification says that every reset has one.
-* The rulebook memories hang 64 to 73 um from their register leaf.
-* The DRC markers that the sign-off command leaves unjudged, and the
-  windows of the die that its deck did not run on.
-* The SRAM macros have typical timing views only, and no layout.
+The items in the README's Open list and in the hand-off page's section
+Open for integration, at the commit of this record, stay open. The release
+is signed off with them, since none of them is a check of the sign-off
+command.
