@@ -53,3 +53,12 @@ are.
 The clone had no locked limits beside it, so the lock comparison of its
 bench step had nothing to compare (N/A); the whole runs of R18, made
 beside them, passed their lock check.
+
+A second run of ``.ci/run``, on a fresh clone of commit ``284c882`` (the
+release commit with its records and documents), passed from 23:03:38 to
+23:42:50 UTC, 39 min 12 s, with the same final DEFs. Its timing views of
+both levels, built from scratch, are the same files as those that the
+release run remade in the shared build folder (all six of the partition's
+and the top's functional SS and FF and shift SS views compared by
+SHA-256), so the partition views that the top's release sign-off read are
+the ones that the committed files build.
