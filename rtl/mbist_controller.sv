@@ -65,7 +65,8 @@ module mbist_controller (
     .q   (request)
   );
 
-  // The request must be seen low after reset before a rising edge starts a run.
+  // The request must be seen low after reset before a rising edge starts a
+  // run, from idle or after a finished run.
   always_ff @(posedge clk) begin
     if (!rst_n)
       armed_q <= 1'b0;
@@ -73,7 +74,7 @@ module mbist_controller (
       armed_q <= ~request;
   end
 
-  assign start = armed_q & request & (phase_q == PHASE_IDLE);
+  assign start = armed_q & request & ((phase_q == PHASE_IDLE) || (phase_q == PHASE_DONE));
   assign abort = ~request & busy_q;
 
   // Current element
@@ -92,7 +93,7 @@ module mbist_controller (
     address_next = address_q;
 
     case (phase_q)
-      PHASE_IDLE: begin
+      PHASE_IDLE, PHASE_DONE: begin
         if (start)
           phase_next = PHASE_CLEAR;
       end
