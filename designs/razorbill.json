@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_partition2.u_weights.g_macro[1] +sram_fault_bit=77 +sram_fault_value=1 +fault_macro=weight +fault_partition=2 +fault_index=1",
+      "+test=mbist_repeat",
       "+test=resets +seed=1",
       "+test=review_ingest",
       "+test=review_conv"

@@ -1420,6 +1420,107 @@ module razorbill_tb;
       @(posedge clk);
   endtask
 
+  // Repeated memory test without a core reset
+
+  // Data word of a March C- background, as the memory test writes it
+  function automatic logic [127:0] march_word(int background, bit inverted);
+    logic [127:0] word;
+    for (int j = 0; j < 128; j++)
+      word[j] = inverted ^ (background > 0 && ((j >> (background - 1)) & 1));
+    return word;
+  endfunction
+
+  // Give every model the same center words in weight macro 0 of each partition
+  function automatic void model_center_words(logic [127:0] word);
+    razorbill_model models[$];
+    models = cands;
+    models.push_back(snap_old);
+    models.push_back(snap_new);
+    foreach (models[i])
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 16; s++) begin
+          models[i].weight_word[models[i].word_index(p, 0, 64 + s)] = word;
+          models[i].weight_known[models[i].word_index(p, 0, 64 + s)] = 4'b1111;
+        end
+  endfunction
+
+  // Wait for done and check that the run took its whole length
+  task automatic finish_whole_run(string where);
+    longint upper;
+    finish_mbist(where, '0, upper);
+    check(upper >= longint'(march_operations()),
+          $sformatf("%s: done read 1 %0d core cycles after the request, sooner than a whole run of %0d",
+                    where, upper, march_operations()));
+  endtask
+
+  task automatic test_mbist_repeat();
+    // Abort while the center words (64 to 79) hold background 1 inverted.
+    // Up r0 w1 has written them by cycle 2,976 of the run, and up r1 w0
+    // restores them from cycle 3,458. The abort reaches the controller as
+    // late after its Update-DR as the request did, so the span applies to
+    // Update-DR times as well.
+    localparam longint ABORT_FIRST = 3020;
+    localparam longint ABORT_LAST = 3420;
+    localparam longint ABORT_LEAD = 440;
+    logic        done;
+    logic [63:0] fails;
+    longint      offset;
+    int          x, y;
+
+    tap_reset_by_tms();
+
+    // First run
+    $display("mbist_repeat: first run");
+    mbist_start();
+    finish_whole_run("mbist_repeat: first run");
+
+    // Second run with no core reset
+    $display("mbist_repeat: second run with no core reset in between");
+    mbist_start();
+    while (core_cycle < mbist_start_cycle + 800)
+      @(posedge clk);
+    mbist_status(done, fails);
+    offset = capture_cycle - mbist_start_cycle;
+    $display("mbist_repeat: status read %0d core cycles into the second run, done %b", offset, done);
+    check(offset >= 1000 && offset <= 1300,
+          $sformatf("mbist_repeat: status captured %0d core cycles after the request, not 1,000 to 1,300",
+                    offset));
+    check(done === 1'b0 && fails === '0,
+          $sformatf("mbist_repeat: second run reads done %b, fails %016h %0d core cycles after its request",
+                    done, fails, offset));
+    finish_whole_run("mbist_repeat: second run");
+
+    // Third run, aborted in background 1
+    $display("mbist_repeat: third run aborted in background 1");
+    mbist_start();
+    while (core_cycle < mbist_start_cycle + (ABORT_FIRST + ABORT_LAST) / 2 - ABORT_LEAD)
+      @(posedge clk);
+    mbist_write(1'b0);
+    offset = update_cycle - mbist_start_cycle;
+    $display("mbist_repeat: abort written %0d core cycles after the request", offset);
+    check(offset >= ABORT_FIRST && offset <= ABORT_LAST,
+          $sformatf("mbist_repeat: abort written %0d core cycles after the request, outside %0d to %0d",
+                    offset, ABORT_FIRST, ABORT_LAST));
+    mbist_status(done, fails);
+    check(done === 1'b0 && fails === '0,
+          $sformatf("mbist_repeat: aborted run reads done %b, fails %016h", done, fails));
+
+    // Lone sites read only the center words of weight macro 0, which the
+    // aborted run left at the inverted background 1. Every product is then
+    // positive, and with the reset scale of 1 every output saturates.
+    $display("mbist_repeat: core reset, then lone sites with no weight load");
+    pulse_reset(RESET_CORE, RESET_MIN);
+    wait_ready(1000);
+    model_center_words(march_word(1, 1'b1));
+    new_frame_sites();
+    for (int i = 0; i < 3; i++) begin
+      pick_single(x, y);
+      send_event(x, y);
+    end
+    send_frame_end();
+    wait_idle(20000, "mbist_repeat: lone sites after the aborted run");
+  endtask
+
   // Resets in mid-traffic
 
   task automatic reset_case(reset_kind_e kind, realtime width, realtime offset, bit with_output,
@@ -1801,6 +1902,7 @@ module razorbill_tb;
       "workload": test_workload();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_repeat": test_mbist_repeat();
       "resets": test_resets();
       "review_ingest": test_review_ingest();
       "review_conv": test_review_conv();
