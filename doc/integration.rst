@@ -45,7 +45,8 @@ in ``build/LEVEL/handoff``:
        own hand-off)
    * - ``razorbill_MODE.sdc``
      - The constraints of each mode (``func``, ``shift``, ``capture``,
-       ``mbist``), with every sourced file inlined
+       ``mbist``), with every sourced file inlined and the port budgets
+       resolved on the final layout, so that each file reads alone
    * - ``MANIFEST.txt``
      - Each file with its SHA-256
 
@@ -413,7 +414,23 @@ Constraints
 -----------
 
 Each ``razorbill_MODE.sdc`` is the mode's constraint set as sign-off read
-it, in ps and fF. The modes hold ``test_mode`` and ``scan_en`` by case
+it, in ps and fF, and reads alone in any Tcl-based STA tool. Every port
+budget counts from the mean arrival of its clock at the block's registers
+(the specification, section Timing budgets), so it is given with
+``-reference_pin`` on the clock pin of one register. In sign-off a helper
+of the sign-off command picks, for each clock, the register whose clock
+arrives nearest the mean at the corner being timed. ``make handoff`` reads
+each mode once with that helper on the final layout, with SS, TT and FF
+loaded, where it picks the register nearest the mean over all three
+corners, and writes that pin into the file, along with
+``set_propagated_clock [all_clocks]``, which the helper applies once the
+tree is built. It then reads each hand-off file alone and fails unless the
+timer writes back the same constraints as from the mode's own files.
+Sign-off, which extracts its own parasitics, can name another register
+near the mean, so a budget can count from a clock arrival a few ps away
+from the one that sign-off used. Time the block with propagated clocks,
+since with ideal clocks a budget counts from the reference pin's ideal
+edge. The modes hold ``test_mode`` and ``scan_en`` by case
 analysis, and the chip sets the same values on the block's pins when it
 times the block flat. Each exception has its reason in a comment beside it.
 Those on the scan flip-flops' data pins rest on the scan select proof,

@@ -118,7 +118,7 @@ ci-checks-razorbill: ci-checks-conv_partition ci-flow-razorbill
 ci-cases: ci-checks-razorbill
 	$(call ci_step,$@,$(CI_CHECK_THREADS),floorplan-cases vtmix-cases sdc-cases scan-cases scan-select-proof \
 	  bumps-cases netlist-sim-cases equiv-cases final-figures-cases scan-description-cases \
-	  razorbill-shift-views-cases scan-arcs-cases)
+	  razorbill-shift-views-cases scan-arcs-cases handoff-sdc-cases)
 
 # Sign-off runs of one level, at the threads of the step that makes them
 %-ci-bench:

@@ -10,11 +10,13 @@
 #   LEVEL.v              netlist without fillers and taps
 #   LEVEL.spef           parasitics of the routed wires
 #   LEVEL_MODE.sdc       constraints of each mode, its sourced files inlined
+#                        and its port budgets resolved on the final layout
 #   MANIFEST.txt         each file with its SHA-256
 .PHONY: handoff
 handoff: $$(addsuffix -handoff,$$(LEVELS))
 
-%-handoff: $(BUILD)/%/final.odb $(BUILD)/%/views/done $(BUILD)/%/final.gds scripts/inline_sdc.py
+%-handoff: $(BUILD)/%/final.odb $(BUILD)/%/views/done $(BUILD)/%/final.gds scripts/inline_sdc.py \
+  flow/common/port_budgets.tcl
 	@for corner in ss tt ff; do $(call scan_arcs,$(BUILD)/$*/views/$*_shift_$$corner.lib) || exit 1; done
 	@rm -rf $(BUILD)/$*/handoff && mkdir -p $(BUILD)/$*/handoff
 	@cp $(BUILD)/$*/final.gds $(BUILD)/$*/handoff/$*.gds
@@ -24,12 +26,33 @@ handoff: $$(addsuffix -handoff,$$(LEVELS))
 	done
 	@cp $(BUILD)/$*/final.v $(BUILD)/$*/handoff/$*.v
 	@cp $(BUILD)/$*/final.spef $(BUILD)/$*/handoff/$*.spef
+	@rm -rf $(BUILD)/$*/budgets && mkdir -p $(BUILD)/$*/budgets $(BUILD)/$*/logs
 	@for mode in $($*_MODES); do \
-	  $(PYTHON) scripts/inline_sdc.py constraints/$*/$$mode.sdc > $(BUILD)/$*/handoff/$*_$$mode.sdc || exit 1; \
+	  $(call port_budgets,$$mode,constraints/$*/$$mode.sdc,$(BUILD)/$*/budgets/$${mode}_resolved.sdc,$(BUILD)/$*/logs/port_budgets_$$mode.log) || exit 1; \
+	  $(PYTHON) scripts/inline_sdc.py constraints/$*/$$mode.sdc --resolved $(BUILD)/$*/budgets/$${mode}_resolved.sdc \
+	    > $(BUILD)/$*/handoff/$*_$$mode.sdc || exit 1; \
+	  $(call handoff_sdc_check,$${mode},$(BUILD)/$*/handoff/$*_$$mode.sdc,$(BUILD)/$*/budgets/$${mode}_handoff) || exit 1; \
 	done
 	@cd $(BUILD)/$*/handoff && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.txt
 	@echo "[$*] hand-off views in $(BUILD)/$*/handoff:"
 	@cat $(BUILD)/$*/handoff/MANIFEST.txt
+
+# Write back constraints of a mode at every corner, as the timer resolved them
+# $(call port_budgets,MODE,SDC,OUTPUT,LOG), in a recipe of a level's rule
+port_budgets = echo "[$*] port budgets: $(2)"; \
+  $(level_env) CORNERS="ss tt ff" BUDGET_MODE=$(1) BUDGET_READ=$(2) BUDGET_SDC=$(3) \
+  $(call run_layout,flow/common/port_budgets.tcl,$(4))
+
+# Read a hand-off constraint file alone and compare it with the mode as
+# resolved from the constraints that sign-off reads
+# $(call handoff_sdc_check,MODE,SDC,OUTPUT), in a recipe of a level's rule
+handoff_sdc_check = $(call port_budgets,$(1),$(2),$(3).sdc,$(3).log) && \
+  if diff -q $(BUILD)/$*/budgets/$(1)_resolved.sdc $(3).sdc > /dev/null; then \
+    echo "[$*] $(2) read alone gives the constraints of $(1) as resolved on the final layout"; \
+  else \
+    echo "[$*] $(2) read alone differs from the constraints that sign-off reads:"; \
+    diff $(BUILD)/$*/budgets/$(1)_resolved.sdc $(3).sdc | head -n 20; false; \
+  fi
 
 # Scan arcs of a view: setup and hold on every scan_in pin and a clock arc
 # on every scan_out pin, with as many pins of each as its bus is wide
@@ -65,10 +88,38 @@ scan-arcs-cases:
 	  echo "scan arcs case: failed as expected, $$(grep -c 'has no' $(BUILD)/scan_arcs_case.log) pins without arcs"; \
 	done
 
-# The inlining must fail on a file that sources a missing file
+# The inlining must fail on a file that sources a missing file, and the
+# resolving on a mode without reference pins or with a global variable
 .PHONY: sdc-cases
 sdc-cases: scripts/inline_sdc.py
 	@echo "sdc case: tests/cases/sdc/missing_source.sdc must fail"
 	@if $(PYTHON) scripts/inline_sdc.py tests/cases/sdc/missing_source.sdc > /dev/null 2>&1; then \
 	  echo "sdc case: passed the inlining"; exit 1; fi
 	@echo "sdc case: failed as expected"
+	@for case in "constraints/conv_partition/func.sdc:no reference pin" "tests/cases/sdc/global_variable.sdc:still needs"; do \
+	  sdc=$${case%%:*}; says=$${case#*:}; \
+	  echo "sdc case: $$sdc resolved by tests/cases/sdc/no_reference_pin.sdc must fail"; \
+	  if $(PYTHON) scripts/inline_sdc.py $$sdc --resolved tests/cases/sdc/no_reference_pin.sdc > $(BUILD)/sdc_case.log 2>&1; then \
+	    echo "sdc case: passed the resolving"; exit 1; fi; \
+	  grep -q "$$says" $(BUILD)/sdc_case.log || { cat $(BUILD)/sdc_case.log; exit 1; }; \
+	  echo "sdc case: failed as expected, $$(tail -n 1 $(BUILD)/sdc_case.log)"; \
+	done
+
+# The hand-off check must fail on a partition constraint file that still
+# sources the port budget helper, and on one with a budget changed
+.PHONY: handoff-sdc-cases
+handoff-sdc-cases: conv_partition-handoff-sdc-case
+
+%-handoff-sdc-case: scripts/inline_sdc.py flow/common/port_budgets.tcl %-handoff
+	@rm -rf $(BUILD)/$*/budgets_case && mkdir -p $(BUILD)/$*/budgets_case
+	@$(PYTHON) scripts/inline_sdc.py constraints/$*/func.sdc > $(BUILD)/$*/budgets_case/unresolved.sdc
+	@sed 's/^set functional_share 0.60$$/set functional_share 0.55/' $(BUILD)/$*/handoff/$*_func.sdc > $(BUILD)/$*/budgets_case/changed.sdc
+	@! cmp -s $(BUILD)/$*/handoff/$*_func.sdc $(BUILD)/$*/budgets_case/changed.sdc || { echo "handoff sdc case: no budget to change"; exit 1; }
+	@for case in unresolved:"sourced the port budget helper" changed:"differs from the constraints"; do \
+	  sdc=$(BUILD)/$*/budgets_case/$${case%%:*}.sdc; says=$${case#*:}; \
+	  echo "handoff sdc case: $$sdc must fail"; \
+	  if ( $(call handoff_sdc_check,func,$$sdc,$${sdc%.sdc}_written) ) > $(BUILD)/$*/budgets_case/case.log 2>&1; then \
+	    echo "handoff sdc case: passed the check"; exit 1; fi; \
+	  grep -q "$$says" $(BUILD)/$*/budgets_case/case.log $${sdc%.sdc}_written.log || { tail -n 20 $(BUILD)/$*/budgets_case/case.log; exit 1; }; \
+	  echo "handoff sdc case: failed as expected, $$(grep -h -m 1 -o "[^]]*$$says.*" $(BUILD)/$*/budgets_case/case.log $${sdc%.sdc}_written.log | head -n 1)"; \
+	done
