@@ -26,17 +26,17 @@ razorbill,bench_mbist_cycles,20607
 razorbill,bench_mbist_end_ns,25890
 razorbill,bench_mbist_start_ns,10740
 razorbill,bench_pair_cycles,16
-razorbill,cell_area_um2,5600.79
+razorbill,cell_area_um2,5535.81
 razorbill,core_area_um2,261425
 razorbill,die_area_um2,263639
 razorbill,excepted_endpoints,31134
 razorbill,exceptions,36
-razorbill,hold_slack_ns,0.009888
+razorbill,hold_slack_ns,0.005881
 razorbill,max_delays_ns,30.741
 razorbill,pair_cycle_lanes,1024
 razorbill,period_ns,0.741
-razorbill,power_mw,475.333
-razorbill,setup_slack_ns,0.041743
-razorbill,synth_cells,18443
+razorbill,power_mw,475.48
+razorbill,setup_slack_ns,0.031233
+razorbill,synth_cells,18350
 razorbill,timed_endpoints,60104
-razorbill,wire_length_um,678457
+razorbill,wire_length_um,683310
