@@ -170,7 +170,7 @@ run of the top-level testbench (``+test=NAME``) unless it says otherwise.
        partition (sign-off, R08) and 25.7 ps at the top (flow, R09)
    * - R21
      - A weight load stalls ingest for the rest of a convolution, up to
-       about 116,000 link cycles.
+       about 175,000 link cycles at 64 lanes and 343,000 at 32 lanes.
      - M
      - Accepted, and stated in the interface specification.
      - ``review_conv`` prints the stall

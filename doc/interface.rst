@@ -194,7 +194,8 @@ Register writes
        scale (unsigned), ``[12:8]`` shift
 
 Writes to other addresses are read and discarded at once, even during a
-convolution. No register can be read back.
+convolution. Data bits outside a register's fields are ignored. No register
+can be read back.
 
 ``BIN_SHIFT`` and ``FRAME_START`` take effect for the next event behind the
 write, and never for an event ahead of it. ``PASSES``, ``REQUANT`` and weight writes are read by the
@@ -250,7 +251,7 @@ gives one beat with ``tdata`` 0, x, y and slice 0, the empty flag set and
 
 ``m_axis_tlast`` is set on the last beat of each frame. Once
 ``m_axis_tvalid`` is high, the beat and its sideband stay unchanged until
-``m_axis_tready`` is high at a rising edge, in every mode and through a
+``m_axis_tready`` is high at a rising edge, in function and through a
 memory test. Only a core reset withdraws a beat (see `Resets`_).
 
 Frame close and convolution
@@ -267,8 +268,10 @@ At a frame-end beat the block stops reading the ingress FIFO, so
    the convolution runs.
 
 ``PASSES``, the number of sites and the frame's drop count are sampled when
-the close starts. A close takes about 1,290 + 25 N core cycles for N sites,
-plus 3 cycles for each extra hash probe.
+the close starts. A close takes at most 1,290 + 25 N core cycles for N sites,
+plus 3 cycles for each extra hash probe. A neighbor lookup makes one extra
+probe for each full bucket row that it passes, and at most N / 8 rows can
+be full.
 
 The convolution applies the resident 3x3 layer ``PASSES + 1`` times, with
 ``PASSES`` sampled at the close. For each input channel ``c`` of site ``s``
@@ -310,8 +313,11 @@ Ordering and stalls
        from a close until the last result of that frame is in the output
        FIFO
      - Waits at the head of the ingress FIFO. Events behind it wait too,
-       so ``ev_ready`` falls once the FIFO is full. With four passes over
-       1,024 sites this can last about 116,000 link cycles.
+       so ``ev_ready`` falls once the FIFO is full. The longest wait comes
+       with four passes over a dense block of 32 x 32 sites, which has the
+       most pairs (8,836): about 175,000 link cycles at 64 lanes and
+       343,000 at 32 lanes, with ``m_axis_tready`` high. Each extra hash
+       probe of the close adds 3 core cycles.
    * - ``BIN_SHIFT`` or ``FRAME_START`` write in a convolution
      - Takes effect at once, for the next event.
    * - Gather read and result write on one feature bank
@@ -327,10 +333,16 @@ Ordering and stalls
 Resets
 ------
 
-Each clock has its own active-low reset, asserted asynchronously and
-released through a reset synchronizer of its domain. Inside the domain the
-assertion is taken through two more flip-flops, so that every synchronous
-reset asserts and releases on a clock edge.
+Each clock has its own active-low reset, asserted asynchronously. ``rst_n``
+and ``link_rst_n`` are released through a reset synchronizer of each domain
+that they reach, and inside the domain the assertion is taken through two
+more flip-flops, so that every synchronous reset asserts and releases on a
+clock edge. The release of ``trst_n`` is not synchronized.
+
+Only the rated periods of ``clk`` (741 ps) and ``link_clk`` (2.5 ns) are
+supported in function and memory test. The two sides of the ingress FIFO
+enter and leave reset on their own clocks, so the minimum low times below
+hold at those periods alone.
 
 .. list-table::
    :header-rows: 1
@@ -350,19 +362,22 @@ reset asserts and releases on a clock edge.
      - 8 ``link_clk`` cycles (20 ns)
      - Lowers ``ev_ready`` and empties the ingress FIFO on both sides. The
        core keeps its state and goes on with the beats that it had
-       already read from the FIFO.
+       already read from the FIFO. A frame end whose close has started is
+       kept: the close ends and sets ``FRAME_START``.
    * - ``trst_n``
      - 2 ns
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears the
        memory test request at once (no ``tck`` edge is needed), and so
-       aborts a running memory test within 8 core cycles.
+       aborts a running memory test within 8 core cycles. Its release is
+       not synchronized, so hold ``tms`` at 1 while it rises.
 
 A port never takes a transfer while the logic behind it is in reset.
 ``ev_ready`` and ``m_axis_tvalid`` are flip-flop outputs of their own
-clocks. A reset lowers them at the first edge of their clock after the
-reset has been synchronized, and the logic behind them enters reset one
-cycle later, so a beat that moves at that edge is whole on both sides.
-Beats accepted before a reset and not yet read are dropped. ``ev_ready``
+clocks. A reset lowers them at the third edge of their clock after its
+assertion, and the logic behind them enters reset one cycle later, so a
+beat that moves at that edge is whole on both sides. Beats accepted before
+a reset and not yet read are dropped. After a reset of either domain, write
+the registers again and start each weight word at quarter 0. ``ev_ready``
 stays low until both domains are out of reset and the start-up clear is
 done, which is at most 270 core cycles plus 8 link cycles after the later
 release. A beat presented in the first cycle in which ``ev_ready`` is high
@@ -402,7 +417,7 @@ captures ``0101``. IDCODE is selected in Test-Logic-Reset.
      - ``MBIST_STATUS``
      - 65
      - ``[0]`` done, ``[64:1]`` fail flag of each macro; fail flags read 0
-       until done
+       until done, and done reads 0 after an aborted run
    * - others
      - ``BYPASS``
      - 1
@@ -411,19 +426,31 @@ captures ``0101``. IDCODE is selected in Test-Logic-Reset.
 A memory test runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1
 w0; r0) over eight data backgrounds on all 64 macros at once. Background 0
 is all zeros, and background ``g`` (1 to 7) sets bit ``j`` of a word to
-``(j >> (g - 1)) & 1``. A run takes 20,492 core cycles in the controller,
-and about 20,610 from the Update-DR that requests it to the done flag at the
-TAP.
+``(j >> (g - 1)) & 1``. A run takes 20,492 core cycles in the controller.
+At the TAP, done reads 0 at every Capture-DR within 20,517 core cycles of
+the Update-DR that requests the run, and 1 at every Capture-DR from 20,601
+core cycles after it, counted from the ``tck`` edge that leaves Update-DR
+at the rated periods.
 
 To run a test, write 0 and then 1 to ``MBIST_CTRL`` through Update-DR, then
 read ``MBIST_STATUS`` until done is 1. The core starts a run on a 0 to 1
 change of the request, and only after it has seen the request at 0 since
 its last reset, so a request left at 1 never restarts a run after a core
-reset. Writing 0 during a run aborts it. A run destroys the contents of
-every macro, stops ingest, starts no output beat, and must be followed by a
-core reset before functional use. From the start of a run until that
+reset. A finished run does not block the next one. Writing 0 during a run
+aborts it. Test-Logic-Reset, reached by ``trst_n`` or by ``tms``, clears
+the memory test request and so aborts a run. A run destroys the contents
+of every macro, stops ingest, starts no output beat, and must be followed
+by a core reset before functional use. From the start of a run until that
 reset no beat is read, no close or pair starts and ``core_ready`` is low, so
-``ev_ready`` falls.
+``ev_ready`` falls. It is low at most 5 core cycles plus 4 link cycles after
+the ``tck`` edge that leaves Update-DR (13.7 ns at the rated periods).
+When ``trst_n`` or ``rst_n`` meets a request that is still crossing to the
+core, the run may or may not start, so reset the core before functional
+use after any request.
+
+``tdo`` is 0 outside Shift-IR and Shift-DR. The chip gives its TDO pin the
+inactive state there, from its own TAP, which follows the same ``tck``,
+``tms`` and ``trst_n``.
 
 .. list-table::
    :header-rows: 1

@@ -136,8 +136,8 @@ Every SRAM sits behind a wrapper (``sram_256x128`` or ``sram_256x32``) that
 holds the memory test input multiplexer, the comparator and the sticky fail
 flag, and holds the macro's enable low while ``scan_en`` is 1. Clock gates
 use the wrapper ``clock_gate`` around the ASAP7 ICG cell, whose test enable
-is ``scan_en``. Synchronizers are ``sync_bit`` instances and every reset
-enters through ``reset_sync``.
+is ``scan_en``. Synchronizers are ``sync_bit`` instances, and ``rst_n`` and
+``link_rst_n`` enter through ``reset_sync``.
 
 .. list-table:: Unit sizes at synthesis
    :header-rows: 1
@@ -341,10 +341,11 @@ domain is pulsed on its own.
      - ``test_mode`` 0, ``scan_en`` 0, memory test select 1
      - March C- under TAP control
 
-Each reset is asserted asynchronously and released through a reset
-synchronizer of its own domain. The synchronizer's output then passes two
-plain flip-flops, which give ``rst_quiet_n``, and one more, which gives the
-domain's synchronous reset. Port handshakes (``ev_ready`` and
+Each reset is asserted asynchronously. ``rst_n`` and ``link_rst_n`` are
+released through a reset synchronizer of each domain that they reach, and
+the release of ``trst_n`` is not synchronized. The synchronizer's output
+then passes two plain flip-flops, which give ``rst_quiet_n``, and one more,
+which gives the domain's synchronous reset. Port handshakes (``ev_ready`` and
 ``m_axis_tvalid``) are lowered by ``rst_quiet_n`` at a clock edge, and the
 logic behind them enters reset one cycle later. Every register but those of
 the reset synchronizers and the TAP has a synchronous reset or none, because
@@ -671,8 +672,8 @@ macro types give read data 218 ps after the clock (240 ps derated) and want
    * - Weight fan-out (128 bits to 16 lanes of a group)
      - Registered at the macro, then one multiply a cycle
    * - Partition port legs
-     - 45% of the period outside the partition, 55% inside, less the
-       uncertainty
+     - 60% of the period outside the partition and 40% inside, less the
+       uncertainty; the reset input 40% outside
    * - Output stream
      - 741 - 370 - 22 ps from the mean arrival of ``clk``
 

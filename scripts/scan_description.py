@@ -607,8 +607,9 @@ def test_timing(interface_path, specification_path):
         interface = normalized(handle.read())
     with open(specification_path) as handle:
         specification = normalized(handle.read())
-    run = re.search(r"A run takes ([\d,]+) core cycles in the controller, and about ([\d,]+) from the "
-                    r"Update-DR that requests it to the done flag at the TAP", interface)
+    run = re.search(r"A run takes ([\d,]+) core cycles in the controller\. At the TAP, done reads 0 at every "
+                    r"Capture-DR within ([\d,]+) core cycles of the Update-DR that requests the run, and 1 at "
+                    r"every Capture-DR from ([\d,]+) core cycles after it", interface)
     start = re.search(r"write ([01]) and then ([01]) to ``(\w+)`` through Update-DR, then read ``(\w+)`` "
                       r"until done is 1", interface)
     tck = re.search(r"Test clock, ([\d.]+) ns", interface)
@@ -621,7 +622,8 @@ def test_timing(interface_path, specification_path):
             raise DescriptionError(f"{where}: no {what}")
     timing = {
         "controller": int(run.group(1).replace(",", "")),
-        "at_tap": int(run.group(2).replace(",", "")),
+        "busy": int(run.group(2).replace(",", "")),
+        "at_tap": int(run.group(3).replace(",", "")),
         "first": start.group(1),
         "second": start.group(2),
         "control": start.group(3),
@@ -630,7 +632,7 @@ def test_timing(interface_path, specification_path):
         "core_mhz": 1000 * float(core.group(1)),
         "limit": int(limit.group(1).replace(",", "")),
     }
-    if not timing["controller"] <= timing["at_tap"] < timing["limit"]:
+    if not timing["controller"] <= timing["busy"] < timing["at_tap"] < timing["limit"]:
         raise DescriptionError(f"a run of {timing['at_tap']} core cycles at the TAP does not meet the limit "
                                f"of {timing['limit']}")
     return timing
@@ -1008,8 +1010,9 @@ def main():
     lines += table(["Step", "Action", "Instruction or register", "TMS", "TDI", "TCK cycles"],
                    [6, 30, 18, 18, 18, 10], step_rows)
     lines += [
-        paragraph(f"The run takes {timing['controller']:,} core cycles in the controller and about "
-                  f"{timing['at_tap']:,} from the Update-DR of step 4 to done at the TAP. Step 5 waits {wait} "
+        paragraph(f"The run takes {timing['controller']:,} core cycles in the controller. Done reads 0 at "
+                  f"every Capture-DR within {timing['busy']:,} core cycles of the Update-DR of step 4, and 1 "
+                  f"at every Capture-DR from {timing['at_tap']:,} core cycles after it. Step 5 waits {wait} "
                   f"TCK cycles ({wait_core:,.0f} core cycles, {wait / timing['tck_mhz']:.1f} us), which is the "
                   "run at the TAP rounded up to a hundred TCK cycles. Step 7 then captures the status "
                   f"{capture_tck} TCK cycles ({capture_tck * ratio:,.0f} core cycles) after that Update-DR. "
