@@ -136,7 +136,7 @@ NETLIST_SIM_NETLISTS := $(foreach level,$(NETLIST_SIM_LEVELS),$(BUILD)/$(level)/
 NETLIST_SIM_BENCH := tb/razorbill_model_pkg.sv tb/razorbill_tb.sv
 NETLIST_SIM_SOURCES := tests/scan/netlist.py tests/scan/cell_models.py tools/netlist_sim.sh \
   designs/razorbill.json rtl/razorbill_pkg.sv $(SCAN_MODELS) $(NETLIST_SIM_BENCH)
-NETLIST_SIM_RUNS ?= workload mbist mbist_fault resets review_ingest review_conv
+NETLIST_SIM_RUNS ?= workload mbist mbist_fault mbist_repeat resets review_ingest review_conv
 NETLIST_SIM_TIMEOUT ?= 3600
 
 # Only a missing netlist is made. An existing one is read as it stands,
