@@ -8,12 +8,13 @@ This page says what the hand-off holds, how each view was made, what the
 block needs from the chip and what it leaves out. The ports and their
 protocols are in the interface specification. The floorplan, clocks, power
 grid and timing budgets are in the specification. The figures below come
-from the layouts of both levels at commit ``b456777`` and from their
-recorded sign-off run R16, in which both levels ended SIGNOFF PASS. These
-layouts are release 1.0: the release run R18, at commit ``2eb12e1``, ended
-SIGNOFF PASS at both levels with the release bars and gave the same
-figures, since no input of the layouts changed. The run table lists the
-runs.
+from the partition's layout at commit ``b456777`` and its recorded sign-off
+run R16, in which it ended SIGNOFF PASS, and from the top's layout at
+commit ``0c09769`` and its run R20. The partition's layout is still the one
+of release 1.0 (release run R18, at commit ``2eb12e1``), bit for bit. The
+run table lists the runs. These layouts are release 1.1: the release run
+R21, at commit ``c7a881d``, ended SIGNOFF PASS at both levels with the
+release bars.
 
 Making it
 ---------
@@ -59,7 +60,7 @@ handoff`` checks that every shift view has a setup and a hold arc on each
 Outline and pins
 ----------------
 
-The block is 514.728 x 512.190 um (R16). The LEF obstructs the whole
+The block is 514.728 x 512.190 um (R20). The LEF obstructs the whole
 outline on M1 to M9, so nothing routes over the block, and every signal
 pin sits on the die edge. Each pin is a rectangle 0.024 um wide that
 reaches 0.084 um into the block, on M4 on the west and east edges and on
@@ -67,7 +68,7 @@ M5 on the south edge. The north edge has no pin.
 
 Positions below are pin centres in um from the die's lower-left corner,
 along the edge (y on the west and east edges, x on the south edge), as the
-top's final DEF of R16 gives them. The full pin list with coordinates is
+top's final DEF of R20 gives them. The full pin list with coordinates is
 in the LEF of ``make handoff``.
 
 .. list-table::
@@ -82,20 +83,20 @@ in the LEF of ``make handoff``.
    * - West
      - M4
      - 68
-     - 324.396 to 330.828
+     - 326.220 to 332.652
      - ``link_clk``, ``link_rst_n``, ``ev_valid``, ``ev_ready``, then
        ``ev_data[63:0]`` from bit 63 up to bit 0
    * - East
      - M4
      - 163
-     - 228.012 to 243.564
+     - 241.740 to 257.292
      - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``, then
        ``m_axis_tdata[127:0]`` from bit 127 up to bit 0, then
        ``m_axis_tuser[31:0]`` from bit 31 up to bit 0
    * - South
      - M5
      - 121
-     - 50.028 to 436.044
+     - 50.028 to 407.820
      - Clock, reset, TAP and scan, in the groups of the next table
 
 The south edge carries the core clock and reset, the TAP and the 112 scan
@@ -114,12 +115,10 @@ scan ports in no particular index order.
    * - ``scan_in[5:0]`` (top chains 0 to 5)
      - 6
      - 50.028 to 50.508
-   * - ``scan_out[19:8]`` (partition 0)
-     - 12
-     - 78.732 to 79.788
-   * - ``scan_out[43:32]`` (partition 2)
-     - 12
-     - 107.820 to 109.164
+   * - ``scan_out[19:8]`` and ``scan_out[43:32]`` (partitions 0 and 2),
+       interleaved
+     - 24
+     - 106.956 to 109.164
    * - ``scan_in[19:8]`` and ``scan_in[43:32]`` (partitions 0 and 2),
        interleaved
      - 24
@@ -127,10 +126,10 @@ scan ports in no particular index order.
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``,
        ``scan_en``, in this order
      - 7
-     - 241.164 to 241.740
+     - 235.884 to 236.460
    * - ``scan_out[7:0]`` (top chains)
      - 8
-     - 246.060 to 246.732
+     - 246.252 to 246.924
    * - ``scan_in[7:6]`` (top chains 6 and 7)
      - 2
      - 247.212 to 247.308
@@ -144,12 +143,10 @@ scan ports in no particular index order.
        interleaved
      - 24
      - 403.308 to 405.516
-   * - ``scan_out[55:44]`` (partition 3)
-     - 12
-     - 405.612 to 407.148
-   * - ``scan_out[31:20]`` (partition 1)
-     - 12
-     - 434.988 to 436.044
+   * - ``scan_out[31:20]`` and ``scan_out[55:44]`` (partitions 1 and 3),
+       interleaved
+     - 24
+     - 405.612 to 407.820
 
 The core clock enters at the middle of the south edge and rises through the
 channel between partitions 2 and 3 (the specification, section Floorplan).
@@ -161,7 +158,7 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M9, the straps of the top's M8 and M9 mesh.
-The R16 LEF has 102 VDD and 103 VSS rectangles, each a strap 1.5 um wide
+The R20 LEF has 102 VDD and 103 VSS rectangles, each a strap 1.5 um wide
 that runs from y 1.071 to 511.119 um. Straps of one net are 5 um apart,
 and the first VDD strap starts at x 5.364 um and the first VSS strap at
 x 2.864 um.
@@ -185,7 +182,7 @@ the drop in the package and in the chip's own supply network up to the
 bumps is not part of this rule. The chip must hold that share within its
 own budget, apart from the block's.
 
-Power and drop on the densest workload, from sign-off run R16:
+Power and drop on the densest workload, from sign-off run R21:
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +192,7 @@ Power and drop on the densest workload, from sign-off run R16:
      - Static drop, VDD and VSS
      - Limit
    * - Top, with its four partitions
-     - 475.33 mW
+     - 475.48 mW
      - 1.25% and 1.21%
      - 1.6%
    * - Each partition, on its own densest run
@@ -215,7 +212,7 @@ clock pins of the top's own registers, as the mean arrival with the skew
 between the earliest and the latest register in brackets, in ps. The port
 is driven as the constraints assume every input is (a ``BUFx4`` cell). The
 figures are those of ``make razorbill-clock-figures`` on the final layout
-of commit ``b456777`` (R16), which takes the registers on each clock's
+of commit ``0c09769`` (R20), which takes the registers on each clock's
 rising edge, macros and partitions left out.
 
 .. list-table::
@@ -231,37 +228,37 @@ rising edge, macros and partitions left out.
    * - Core
      - ``clk``
      - 741 ps (10 ns in shift)
-     - 421.4 (29.7)
-     - 318.3 (20.2)
-     - 261.2 (15.5)
+     - 421.1 (32.6)
+     - 315.2 (25.8)
+     - 256.5 (23.0)
    * - Link
      - ``link_clk``
      - 2.5 ns (10 ns in shift)
-     - 122.9 (5.9)
-     - 91.9 (5.2)
-     - 74.9 (5.1)
+     - 111.6 (3.6)
+     - 82.6 (2.9)
+     - 66.4 (3.0)
    * - Test
      - ``tck``
      - 20 ns
-     - 296.2 (8.1)
-     - 222.2 (6.3)
-     - 180.4 (8.5)
+     - 321.0 (8.6)
+     - 237.2 (6.3)
+     - 190.4 (10.4)
 
 The ``tck`` figures cover the 80 registers on its rising edge. The one
-register on its falling edge, which drives ``tdo``, sees the clock 291.5,
-215.8 and 172.8 ps after the port at SS, TT and FF. The partitions'
+register on its falling edge, which drives ``tdo``, sees the clock 320.2,
+233.2 and 184.6 ps after the port at SS, TT and FF. The partitions'
 registers lie behind the partitions' own trees and are left out of these
 figures; the partition's core clock insertion is 235.2, 176.0 and
 143.4 ps (skew 29.3, 26.6 and 24.8 ps), from ``make
-conv_partition-clock-figures``.
+conv_partition-clock-figures`` (R16).
 
 The port budgets count from these mean arrivals (the specification,
 section Timing budgets). The timing views carry the insertion as clock tree
-path arcs from an ideal edge at the port, without the port's driver, so
-they read lower than the table. For the sharpest edge in its tables, the
-functional SS view gives the earliest and the latest arrival at a register
-as 364.5 and 420.5 ps for ``clk``, 91.5 and 104.6 ps for ``link_clk`` and
-264.9 and 277.3 ps for ``tck``.
+path arcs from an ideal edge at the port, without the port's driver and
+with the derates of the constraints. For the sharpest edge in its tables
+(0 ps), the functional SS view gives the earliest and the latest arrival of
+a rising edge at a register as 379.0 and 436.9 ps for ``clk``, 84.5 and
+95.8 ps for ``link_clk`` and 286.9 and 300.2 ps for ``tck``.
 
 Resets
 ------
@@ -351,9 +348,9 @@ does not.
 
 Each view carries the clock insertion of ``clk``, ``link_clk`` and ``tck``
 as clock tree path arcs, setup and hold arcs on the inputs, and clock to
-output arcs on the outputs, all counted from the clock ports. In the R16
-layout the core clock's insertion at the registers is 421.4 ps at SS with
-29.7 ps of skew (the flow's final report, and the Clocks section above),
+output arcs on the outputs, all counted from the clock ports. In the R20
+layout the core clock's insertion at the registers is 421.1 ps at SS with
+32.6 ps of skew (the flow's final report, and the Clocks section above),
 and the port budgets count from the mean arrival (the specification,
 section Timing budgets).
 
@@ -380,9 +377,9 @@ at a ``scan_out``, and fails where the view and the flat run differ by more
 than 10 ps. The smallest view fault it has to catch here is a hold buffer
 lost from a scan input, 21 ps at SS for the smallest one on these paths
 (R13), so the bound is under half of that. It is well above the 2.7 ps by
-which the view differed at most in run R13, and the 3.6 ps on the R16
+which the view differed at most in run R13, and the 4.3 ps on the R20
 layout. The slacks at the top's scan ports differ by more (up to 33 ps in
-R13 and 15.0 ps in R16), because the scan ports' budgets count from the
+R13 and 22.3 ps in R20), because the scan ports' budgets count from the
 mean clock arrival at the registers. A run on the views takes that mean
 over the top's own registers, and a flat run over the partitions'
 registers too.
@@ -391,9 +388,9 @@ What the views leave out:
 
 - Flat timing of the test modes. The shift views were compared with flat
   timing at SS alone, so time shift hold at FF on the netlists and SPEF of
-  both levels, as ``make razorbill-flat-timing`` does. Its run on the R16
-  layout had no negative slack in any mode, with setup at least +21.7 ps
-  at SS and hold at least +6.3 ps at FF. Time the scan ports there against
+  both levels, as ``make razorbill-flat-timing`` does. Its run on the R20
+  layout had no negative slack in any mode, with setup at least +24.2 ps
+  at SS and hold at least +2.7 ps at FF. Time the scan ports there against
   your own budgets too, since their slacks depend on where those budgets
   count from.
 - Exceptions that name ``-through`` or ``-to`` pins. The view writer leaves
@@ -467,9 +464,9 @@ of every chain.
      - Chain outputs
 
 The block has 56 chains. Chain ``c`` is top chain ``c`` for ``c`` below 8
-and chain ``k`` of partition ``p`` for ``c = 8 + 12p + k``. In R16 the top
-chains hold 602 to 604 flip-flops and the partition chains 396 to 397, so
-a full load takes 604 shift cycles. The tester drives ``clk`` and
+and chain ``k`` of partition ``p`` for ``c = 8 + 12p + k``. The top chains
+hold 602 to 604 flip-flops in R20 and the partition chains 396 to 397 in
+R16, so a full load takes 604 shift cycles. The tester drives ``clk`` and
 ``link_clk`` from one 10 ns clock (100 MHz) while it shifts, and in
 capture it pulses each of them on its own. The shift constraints give the
 tester 40% of the 10 ns period at every scan port on each side, counted
@@ -483,17 +480,24 @@ The shift views time the scan ports, the lockup latches included (see
 Timing views). The macros keep their contents through a scan load, because
 their wrappers hold the macro enable low while ``scan_en`` is 1.
 
-On the R16 layout the bench's six runs pass on the final netlists of the
-top and its four partitions, and the memory test is done 20,607 core cycles
-after its start.
+In R20 the bench's six runs pass on the final netlists of the top, laid
+out in R20, and of its four partitions, laid out in R16, and the memory
+test is done 20,607 core cycles after its start. The seventh run,
+``mbist_repeat``, which repeats the memory test without a core reset in
+between, came into the bench after R20 and passed on the same netlists on
+its own.
 
 Open for integration
 --------------------
 
-The whole sign-off runs of both levels on this layout ended SIGNOFF PASS
-in R16, the partition's with 28 checks passed and the top's with 29, and
-again with the release bars in R18 (29 and 30, the record check
-included). These items stay open and are the chip's to cover:
+The partition's whole sign-off run on its layout ended SIGNOFF PASS in R16
+with 28 checks passed, and again with the release bars in R18 (29, the
+record check included). The top's whole run on its layout, and the
+partition's again, ended SIGNOFF PASS with the release bars in R21, the top
+with 30 checks passed and the partition with 29, the record check
+included, after the recorded run R20.
+
+These items stay open and are the chip's to cover:
 
 - The SRAM macros have typical timing views only, so every path that
   touches a macro is an estimate at SS and FF (see Timing views).
@@ -504,18 +508,16 @@ included). These items stay open and are the chip's to cover:
 - The bench on the final netlists runs without cell delays and from an
   all-X start only, so it checks function, not timing.
 - The sign-off DRC check runs the flow's deck on a fifth of the die's
-  windows (80 of 400 for the partition and 541 of 2,704 for the top in
-  R16), so run a full DRC of the
-  block with the chip. In the windows that it runs, it leaves 1,647,171
-  markers of the top unjudged, in 17 rules that stock blocks break too, and
-  50,834 markers of the partition in 10 such rules (R16). On the previous
-  layout (R10) the top had 1,025,308, most of them in the AUX.2 via rules
-  of the supply mesh, which the README's Open list explains; the top's M7
-  pairs at 2.323 um added supply vias and markers with them.
+  windows (80 of 400 for the partition and 541 of 2,704 for the top), so
+  run a full DRC of the block with the chip. In the windows that it runs,
+  it leaves 1,644,511 markers of the top unjudged (R21), in 17 rules that
+  stock blocks break too, and 50,834 markers of the partition in 10 such
+  rules (R16, R21). Most of the top's lie in the AUX.2 via rules of the
+  supply mesh, which the README's Open list explains.
 - ASAP7 has no LVS deck here. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 - The drop on the memory test activity, which runs all 64 macros at once,
   was analyzed over the March C- run alone by ``--only power,ir`` runs of
   the sign-off command, not by the whole runs: 1.25% (VDD) and 1.20% (VSS)
-  at 480.84 mW for the top, and 0.52% and 0.48% at 96.36 mW for the
-  partition (R16).
+  at 481.23 mW for the top, and 0.52% and 0.48% at 96.36 mW for the
+  partition (R20).
