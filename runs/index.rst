@@ -194,6 +194,26 @@ global and detailed routing.
      - 0 / 1 (reduced capacity)
      - 0 / 0
      - 22,886.1 / 174,822.0
+   * - R20
+     - razorbill
+     - 0c09769
+     - top laid out again, project checks, recorded sign-off checks
+     - +31.2 (flow +22.9)
+     - 0
+     - +5.9 (flow +5.4)
+     - 3 / 0
+     - 0
+     - 174,757.0
+   * - R21
+     - both
+     - c7a881d
+     - make signoff with the release bars, release 1.1 (PASS)
+     - +32.2 / +31.2
+     - 0
+     - +6.0 / +5.9
+     - 0 / 3 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,757.0
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -218,4 +238,6 @@ Records:
 - `R17: the CI run in three lanes from a clean clone <r17_ci_lanes.rst>`_
 - `R18: release 1.0, make signoff with the release bars <r18_release.rst>`_
 - `R19: the CI run from a clean clone of the release commit <r19_ci_release.rst>`_
+- `R20: the top laid out again with the mended memory test controller <r20_top_relaid.rst>`_
+- `R21: release 1.1, make signoff with the release bars <r21_release.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_
