@@ -423,9 +423,13 @@ corners, and writes that pin into the file, along with
 ``set_propagated_clock [all_clocks]``, which the helper applies once the
 tree is built. It then reads each hand-off file alone and fails unless the
 timer writes back the same constraints as from the mode's own files.
-Sign-off, which extracts its own parasitics, can name another register
-near the mean, so a budget can count from a clock arrival a few ps away
-from the one that sign-off used. Time the block with propagated clocks,
+Sign-off, which extracts its own parasitics and times one corner at a
+time, can name another register near the mean. With the flow's parasitics
+of the R20 layout, the clock reaches the hand-off's register within
+0.2 ps of the mean at every corner for ``clk``, 0.04 ps for ``link_clk``
+and 2.4 ps for ``tck``, and the registers that sign-off named in R21 see
+their clock within 1.4 ps of the hand-off's. The difference on sign-off's
+own parasitics was not measured. Time the block with propagated clocks,
 since with ideal clocks a budget counts from the reference pin's ideal
 edge. The modes hold ``test_mode`` and ``scan_en`` by case
 analysis, and the chip sets the same values on the block's pins when it
