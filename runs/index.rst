@@ -214,6 +214,16 @@ global and detailed routing.
      - 0 / 3 (reduced capacity)
      - 0 / 0
      - 22,886.1 / 174,757.0
+   * - R22
+     - both
+     - c7a881d
+     - clean-clone CI of the release 1.1 commit
+     - +27.8 / +22.9 (flow)
+     - 0
+     - +6.3 / +5.4 (flow)
+     - 0 / 3 (reduced capacity)
+     - 0 / 0
+     - 22,886.1 / 174,757.0
 
 From R06 on, slack is on extracted wires after routing, hold at FF, and
 overflow counts gcell edges over the reduced and over the full capacity.
@@ -240,4 +250,5 @@ Records:
 - `R19: the CI run from a clean clone of the release commit <r19_ci_release.rst>`_
 - `R20: the top laid out again with the mended memory test controller <r20_top_relaid.rst>`_
 - `R21: release 1.1, make signoff with the release bars <r21_release.rst>`_
+- `R22: the CI run from a clean clone of the release 1.1 commit <r22_ci_release.rst>`_
 - `Sign-off report excerpts <signoff_excerpts.rst>`_
