@@ -62,7 +62,7 @@ the shift views against flat timing, the top's bench on the final
 netlists (six runs) and the final figures. The seventh bench run,
 ``mbist_repeat``, passed on the same netlists with ``make
 razorbill-netlist-sim NETLIST_SIM_RUNS=mbist_repeat`` (41.5 us simulated in
-10 s); commit ``e6abedc`` adds it to the default list.
+10 s); commit ``c7a881d`` adds it to the default list.
 
 .. code-block:: text
 
