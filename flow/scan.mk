@@ -136,7 +136,8 @@ NETLIST_SIM_NETLISTS := $(foreach level,$(NETLIST_SIM_LEVELS),$(BUILD)/$(level)/
 NETLIST_SIM_BENCH := tb/razorbill_model_pkg.sv tb/razorbill_tb.sv
 NETLIST_SIM_SOURCES := tests/scan/netlist.py tests/scan/cell_models.py tools/netlist_sim.sh \
   designs/razorbill.json rtl/razorbill_pkg.sv $(SCAN_MODELS) $(NETLIST_SIM_BENCH)
-NETLIST_SIM_RUNS ?= workload mbist mbist_fault mbist_repeat resets review_ingest review_conv
+NETLIST_SIM_RUNS ?= $(shell $(PYTHON) -c 'import json; \
+  print(*(run.split()[0].removeprefix("+test=") for run in json.load(open("designs/razorbill.json"))["bench"]["plusargs"]))')
 NETLIST_SIM_TIMEOUT ?= 3600
 
 # Only a missing netlist is made. An existing one is read as it stands,
@@ -166,6 +167,7 @@ netlist_sim_plusargs = $(PYTHON) -c 'import json; print(*json.load(open("designs
 .PHONY: razorbill-netlist-sim
 razorbill-netlist-sim: $(netlist_sim_missing) $(NETLIST_SIM_SOURCES)
 	$(netlist_sim_fresh)
+	@test -n "$(strip $(NETLIST_SIM_RUNS))" || { echo "netlist simulation: no run named"; exit 1; }
 	@echo "[razorbill] netlist simulation: $(NETLIST_SIM_RUNS)"
 	@$(call netlist_sim_files,$(NETLIST_SIM),$(NETLIST_SIM_NETLISTS))
 
