@@ -31,8 +31,9 @@ the top with 30, nothing pending and no listed miss. It replaces
 release 1.0 (commit `2eb12e1`, run R18). The top's layout is that of
 commit `0c09769` (run R20, built at `THREADS=8`); the partition's is
 release 1.0's, from commit `b456777` (run R16), and R20 rebuilt it bit for
-bit. The commits after `c7a881d` change only records, documents and a
-survivor's written reason. The partition is at 62.0% utilization on a
+bit. The commits after `c7a881d` change only records, documents, a
+survivor's written reason and where the final-netlist bench takes its
+default runs (`designs/razorbill.json`, the same seven runs). The partition is at 62.0% utilization on a
 242.244 x 159.570 um die (38,654.9 um2, goal at most 38,800), and the top on
 514.728 x 512.190 um (263,638.5 um2, goal at most 264,000). Power and drop
 are taken over the densest window of the workload, and the memory test
